@@ -244,6 +244,28 @@ def check_macros(block, settings, rule):
     return not faults, detail
 
 
+def highest_wire_layer(wire):
+    highest = None
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            layers = [via.getTopLayer()]
+        elif opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                        odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layers = [decoder.getLayer()]
+        else:
+            continue
+        for layer in layers:
+            if layer and (highest is None or layer.getRoutingLevel() > highest.getRoutingLevel()):
+                highest = layer
+    return highest
+
+
 def check_layers(block, settings, rule):
     tech = block.getDataBase().getTech()
     top = tech.findLayer(rule["top_layer"]).getRoutingLevel()
@@ -262,14 +284,9 @@ def check_layers(block, settings, rule):
                     break
         wire = net.getWire()
         if wire:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                layer = shape.getTechLayer()
-                if layer and layer.getRoutingLevel() > top:
-                    faults.append(f"net {net.getName()} on {layer.getName()}")
-                    break
+            layer = highest_wire_layer(wire)
+            if layer and layer.getRoutingLevel() > top:
+                faults.append(f"net {net.getName()} on {layer.getName()}")
     for bterm in block.getBTerms():
         limit = supply_top if bterm.getSigType() in ("POWER", "GROUND") else top
         for pin in bterm.getBPins():
