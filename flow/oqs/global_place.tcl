@@ -122,6 +122,26 @@ scan_stitch {scan_in[4]} {scan_out[4]} [lrange $order 0 [expr {$third - 1}]]
 scan_stitch {scan_in[5]} {scan_out[5]} [lrange $order $third [expr {2 * $third - 1}]]
 scan_stitch {scan_in[6]} {scan_out[6]} [lrange $order [expr {2 * $third}] end]
 scan_stitch {scan_in[7]} {scan_out[7]} [scan_order $hclk_flops $oqs_scan_band]
+
+# scan output buffers
+# The chains reach their ports after buffer_ports has run, and repair leaves
+# a net that drives a port unbuffered (scan_out[6] had 2.7 ns of slew across
+# the die in oqs-09), so each port gets its buffer here, by the pin.
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set outer [$bterm getNet]
+  set inner [odb::dbNet_create $block "scan_out_inner_$chain"]
+  foreach iterm [$outer getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $oqs_port_buffer] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $outer
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
 global_connect
 
 check_macros

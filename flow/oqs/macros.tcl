@@ -77,7 +77,7 @@ for {set index 1} {$index < [llength $partitions]} {incr index} {
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin] &&
-        [$box yMin] >= [$west_box yMin] && [$box yMax] <= [$west_box yMax]} {
+        [$box yMax] > [$west_box yMin] && [$box yMin] < [$west_box yMax]} {
       odb::dbRow_destroy $row
       incr removed
     }
