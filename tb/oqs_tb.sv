@@ -2249,6 +2249,34 @@ module oqs_tb;
       wait_cycles(32);
       drain(64, 40000);
     end
+
+    // two-copy cells in the top indices of every bank of partition 0
+    // The fill starts at slot 0, so the cell of source s lands in bank s mod 4. Port 3, without credit,
+    // holds three banks, and ports 0 to 2 read the fourth in every cycle once egress starts, so the
+    // two-copy cells admitted meanwhile, queued behind them, go to the other three banks.
+    for (int q = 0; q < 3; q++)
+      flow_write(multicast_flow(29 + q), 16'h0008 | (16'h1 << q), q);
+    for (int round = 0; round < 2; round++) begin
+      int read_bank;
+      read_bank = round == 0 ? 3 : 0;
+      reg_write(ADDR_CTRL, 32'h1);
+      reg_write(ADDR_CREDIT + 12, 0);
+      while (slot_expected != 16)
+        @(negedge core_clk);
+      for (int frame = 0; frame < 12; frame++)
+        for (int source = 0; source < port_count; source++)
+          push_flow_packet(source, unicast_flow(source % 4 == read_bank ? (frame + source / 4) % 3 : 3, 0), 1);
+      wait_sent();
+      wait_cycles(8);
+      reg_write(ADDR_CTRL, 32'h3);
+      for (int frame = 0; frame < 6; frame++)
+        for (int source = 0; source < port_count; source++)
+          push_flow_packet(source, multicast_flow(29 + (frame + source) % 3), 1);
+      wait_sent();
+      reg_write(ADDR_CREDIT + 12, 16);
+      wait_cycles(32);
+      drain(64, 40000);
+    end
     check_epoch();
     check_counters();
   endtask
@@ -2329,6 +2357,27 @@ module oqs_tb;
       generators(1'b1, 224);
       wait_cycles(900);
       read_occ(partition);
+      sources_off();
+      drain(64, 40000);
+    end
+
+    // R2 on every local port of partition 0, over the positions of its link FIFO
+    // Slots 0 to 11 keep the FIFO filling with class 0, and slots 13 to 15 bring class 1 in threes, so
+    // the head of class 1 is often read while its link still waits. Fifteen writes a frame move those
+    // links to a new FIFO position in every frame.
+    for (int q = 0; q < 4; q++) begin
+      for (int c = 0; c < 2; c++)
+        flow_write(160 + 4 * q + c, 16'h1 << q, c);
+      for (int source = 0; source < port_count; source++) begin
+        gen_flows[source].delete();
+        if (source != 12)
+          gen_flows[source].push_back(160 + 4 * q + (source < 12 ? 0 : 1));
+        gen_max_cells[source] = source < 12 ? 4 : 1;
+      end
+      generators(1'b1, 248);
+      for (int source = 13; source < port_count; source++)
+        source_rate[source] = 256;
+      wait_cycles(300);
       sources_off();
       drain(64, 40000);
     end
