@@ -21,6 +21,7 @@ OQS_STAGE_INPUTS = flow/oqs/settings.tcl flow/oqs/config.mk flow/oqs/set_rc.tcl 
 
 # Threads are pinned, so that a run repeats exactly.
 OQS_THREADS ?= 4
+OQS_ROUTE_THREADS ?= 12
 
 OQS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(OQS_CONFIG) OQS_RTL="$(abspath $(OQS_RTL))" \
@@ -129,7 +130,7 @@ $(OQS_DIR)/5_1_grt.odb: $(OQS_DIR)/4_cts.odb $(OQS_DIR)/stamps/grt.sum
 	$(call oqs_run,global_route,5_1_grt)
 
 $(OQS_DIR)/5_route.odb: $(OQS_DIR)/5_1_grt.odb $(OQS_DIR)/stamps/route.sum
-	$(call oqs_run,detail_route,5_2_route)
+	$(call oqs_run,detail_route,5_2_route) NUM_CORES=$(OQS_ROUTE_THREADS)
 
 $(OQS_DIR)/6_final.odb: $(OQS_DIR)/5_route.odb $(OQS_DIR)/stamps/final.sum
 	$(call oqs_run,final,6_final)
