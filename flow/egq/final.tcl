@@ -21,7 +21,16 @@ foreach net [$block getNets] {
 
 write_db $results/6_final.odb
 write_def $results/6_final.def
-write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+# cells without a timing view (fillers, taps, decaps) stay out of the netlist
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[get_lib_cells -quiet [$master getName]] eq ""} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $results/6_final.v -remove_cells $physical_only
 write_sdc -no_timestamp $results/6_final.sdc
 
 # extracted timing at each corner
