@@ -51,6 +51,21 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+[[allow]]
+what = "constant_output"
+names = ["dq_tag[15]", "fr_class[2]"]
+reason = "the top bit of the class, which is 0 with NUM_CLASSES = 4; the ports keep their width for eight classes"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "the DWRR quantum takes the low 12 bits of the configuration word"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no test-mode logic; the port is kept so that both levels have the same scan controls"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/egq_func.sdc"]
