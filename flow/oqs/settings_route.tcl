@@ -14,4 +14,5 @@ set oqs_clock_max_wire 40
 # routing
 set oqs_signal_layers M2-M7
 set oqs_layer_adjustment 0.25
-set oqs_congestion_iterations 30
+set oqs_congestion_iterations 15
+set oqs_route_iterations 20
