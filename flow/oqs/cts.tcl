@@ -64,9 +64,12 @@ set_false_path -hold -from [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $oqs_setup_margin -repair_tns 100 -max_iterations $oqs_repair_iterations
-repair_timing -hold -hold_margin $oqs_hold_margin -allow_setup_violations
-repair_timing -setup -setup_margin $oqs_setup_margin -repair_tns 100 -max_iterations $oqs_repair_iterations
+
+# Timing repair waits for a tree that is balanced against the partitions'
+# own insertion. On the first tree (oqs-11) the top's flops were clocked up
+# to 1.5 ns after the partitions' pins, setup repair gained 24 ps in 2,013
+# iterations, and hold repair stopped at its buffer limit (RSZ-0060) after
+# 10,648 buffers with 2,813 endpoints up to 456 ps short.
 
 global_connect
 detailed_placement
