@@ -37,6 +37,18 @@ set_global_routing_layer_adjustment $oqs_signal_layers $oqs_layer_adjustment
 # 2,771 of overflow at the centre of both strips on oqs-09's placement. The
 # stage stops after fifteen and goes on with the overflow, which the detailed
 # route is left to settle.
+# The tree's double-spacing rule comes off its root nets first. With
+# overflow left, the router otherwise drops it one net at a time and starts
+# its iterations again after each (oqs-11).
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 924 "non-default rule taken off $cleared nets"
+
 global_route -congestion_iterations $oqs_congestion_iterations -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
