@@ -77,9 +77,13 @@ project that has not run yet.
      - SLVT spine buffers on double-width M6, an LVT or SLVT partition trunk, and
        a budget of 330 ps plus 250 ps.
      - clock-tree reports of both levels, flat insertion and skew script
-     - partition tree (egq-12): 400 to 700 ps at the flops, against the 250 ps
-       budget, because the tree builder balances the gated branches by delay
-       buffers at the root; the top's tree and the flat script not run yet
+     - fails. Routed partition (egq-14, ``make report-clock FLAT_LEVEL=egq``):
+       insertion 801.7 ps and skew 387.7 ps at SS, against 250 ps and 40 ps,
+       because the tree builder balances the gated branches by delay buffers
+       at the root. The top's first tree (oqs-11), balanced against that
+       insertion, reaches the partitions' clock pins at about 451 ps and its
+       own flops at up to 1,982 ps. The flat script across both levels waits
+       for the routed top
    * - R7
      - Two partition dequeue buses side by side (about 1,108 wires) needed 101%
        of the M4 and M6 tracks of the 30 um south strip, before power and pin
@@ -127,7 +131,9 @@ project that has not run yet.
        to meet hold without thousands of buffers.
      - first synthesis count, placed utilization check
      - synthesis count run (sizing-01, egq-01); placed utilization 55.1% against
-       52% (egq-11), 57% after the clock tree and its 6,750 hold buffers (egq-12)
+       52% (egq-11), 57% after the clock tree and its 6,750 hold buffers (egq-12),
+       57.2% routed (egq-14, ``make report-vt-egq``), just over the floorplan
+       check's 57% bound
    * - R12
      - SLVT bus repeaters (at least 6,000 cells) would exceed the 25% SLVT limit,
        and RVT repeaters already meet the bus budgets.
@@ -135,8 +141,9 @@ project that has not run yet.
      - RVT repeaters, and SLVT only for the clock spine and trunks and the worst
        paths.
      - SLVT share script
-     - no SLVT cell in the placed partition (egq-11) or top (oqs-09); the share
-       script is written but not run on a routed level
+     - passes in the partition: no SLVT cell in the routed partition (egq-14,
+       ``make report-vt-egq``); none in the placed top (oqs-11), whose routed
+       share is not measured yet
 
 The review found no fault in the admission guard of 192 entries, the reference
 counts and frees, the slot-16 register access to the flow table, threshold writes
