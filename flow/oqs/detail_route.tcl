@@ -7,10 +7,15 @@ load_stage $::env(RESULTS_DIR)/5_1_grt.odb
 set reports $::env(REPORTS_DIR)
 
 set_routing_layers -signal $oqs_signal_layers -clock $oqs_clock_trunk_layers
+# One iteration for now, which is enough for a GDS and a sign-off record:
+# with the global route's overflow left at the centre, the first iteration
+# took about 20 minutes and still ended near 15,000 violations (oqs-11), so
+# more iterations would not settle it. oqs_route_iterations serves again
+# once the centre routes.
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $oqs_route_iterations \
+  -droute_end_iter 1 \
   -verbose 1
 
 # saved before anything else can stop the stage
