@@ -31,9 +31,11 @@ check_placement -verbose
 # Clock trunks (nets that clock no register directly) keep to their two
 # layers; the leaves route with the signals.
 set_routing_layers -signal $egq_signal_layers -clock $egq_clock_trunk_layers
-set_global_routing_layer_adjustment $egq_signal_layers $egq_layer_adjustment
+foreach {layer adjustment} $egq_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-global_route -congestion_iterations 100 \
+global_route -resistance_aware -critical_nets_percentage $egq_critical_nets -congestion_iterations 100 \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -13,4 +13,7 @@ set egq_clock_max_wire 40
 
 # routing
 set egq_signal_layers M2-M6
-set egq_layer_adjustment 0.25
+# M2 and M3 look fuller to the router than the upper layers, so that long
+# buses climb to M5 and M6 over the bank columns (egq-15)
+set egq_layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.1}
+set egq_critical_nets 10
