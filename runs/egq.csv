@@ -14,3 +14,6 @@ egq-11-placed-f2b1907,placement,4.7,0,,,,19611
 egq-12-clock-tree,clock tree,-6.5,-79.5,-10.1,,,20374
 egq-12-clock-tree,global route,-869.4,-402250,-616.8,0,,20395
 egq-13-detailed-route,detailed route (stopped before saving),,,,,4,
+egq-14-routed,detailed route (extracted),-817.7,-382814,-548.2,0,4,20395
+egq-15-layer-assignment,global route (scratch),-526.1,-173308,-431.1,0,,20395
+egq-16-signoff,sign-off (SS setup; SS hold),-817.7,-238700,-112.5,,4,20395

@@ -10,3 +10,8 @@ oqs-07-placed-new-rtl,global route (check),-1002.5,-207610,,14271,,
 oqs-08-unit-regions,placement (stopped in setup repair),-7124,,,,,
 oqs-09-timing-driven,placement,-56.3,-3250,,,,6184
 oqs-09-timing-driven,global route (check),-257.1,-25233,,9882,,
+oqs-10-global-route-trials,global route (scratch; 30 iterations),,,,2771,,
+oqs-11-first-pass,placement,-72.3,-4782,,,,6160
+oqs-11-first-pass,global route (check),-177.2,-22166,,8610,,
+oqs-11-first-pass,clock tree (no repair),-615.5,-101419,-451.5,,,
+oqs-11-first-pass,global route,-2734.7,-866737,-1813.7,3611,,
