@@ -7,11 +7,10 @@ load_stage $::env(RESULTS_DIR)/5_1_grt.odb
 set reports $::env(REPORTS_DIR)
 
 set_routing_layers -signal $oqs_signal_layers -clock $oqs_clock_trunk_layers
-# One iteration for now, which is enough for a GDS and a sign-off record:
-# with the global route's overflow left at the centre, the first iteration
-# took about 20 minutes and still ended near 15,000 violations (oqs-11), so
-# more iterations would not settle it. oqs_route_iterations serves again
-# once the centre routes.
+# Iterations 0 and 1 only, so that the first pass reached a GDS and a
+# sign-off record within its session: about 20 minutes each, from 18,854 to
+# 2,949 violations (oqs-11). The full count, oqs_route_iterations, returns
+# once the global route has no overflow.
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
