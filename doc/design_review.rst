@@ -82,8 +82,9 @@ project that has not run yet.
        because the tree builder balances the gated branches by delay buffers
        at the root. The top's first tree (oqs-11), balanced against that
        insertion, reaches the partitions' clock pins at about 451 ps and its
-       own flops at up to 1,982 ps. The flat script across both levels waits
-       for the routed top
+       own flops at up to 1,982 ps. Across both routed levels
+       (``make report-clock``, oqs-11) insertion is 2,067.1 ps and skew
+       847.3 ps, against 600 ps and 100 ps
    * - R7
      - Two partition dequeue buses side by side (about 1,108 wires) needed 101%
        of the M4 and M6 tracks of the 30 um south strip, before power and pin
@@ -92,10 +93,12 @@ project that has not run yet.
      - OR chains of the partitions' valid-gated outputs (``u_egq0`` into
        ``u_egq1``, ``u_egq3`` into ``u_egq2``), so only one bus crosses any cut.
      - global-route congestion map of the top
-     - global-route check after placement (oqs-09): 346 of the 9,882 overflow
-       in the south strip, all at the egress register in the centre; the rest
-       over the partitions and round the flow-table macros. Detailed route not
-       run yet
+     - open. Global route of the routed-partition top (oqs-11): 3,611 of
+       overflow after 15 extra iterations, about 350 of it in the south strip
+       at the egress register in the centre and 1,522 in the north strip over
+       the flow-table macros. Its detailed route, cut to two iterations, left
+       2,949 violations, and sign-off's LVS found 255 shorts, many of them on
+       the egress data (oqs-12)
    * - R8
      - The latency count left out the wait for port and class arbitration, which
        the turn scheme made up to 15 cycles.
