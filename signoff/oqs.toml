@@ -41,13 +41,13 @@ name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 1.25]
 
-# in scan shift every port but the scan ports holds still, at the scan budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.58]
 output_ns = [0.0, 0.58]
 
+# in scan shift every port but the scan ports holds still, at the scan budget
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -33,10 +33,6 @@ check_placement -verbose
 set_routing_layers -signal $oqs_signal_layers -clock $oqs_clock_trunk_layers
 set_global_routing_layer_adjustment $oqs_signal_layers $oqs_layer_adjustment
 
-# Each extra iteration takes two to three minutes here, and thirty still left
-# 2,771 of overflow at the centre of both strips on oqs-09's placement. The
-# stage stops after fifteen and goes on with the overflow, which the detailed
-# route is left to settle.
 # The tree's double-spacing rule comes off its root nets first. With
 # overflow left, the router otherwise drops it one net at a time and starts
 # its iterations again after each (oqs-11).
@@ -49,6 +45,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 924 "non-default rule taken off $cleared nets"
 
+# Each extra iteration takes two to three minutes here, and thirty still left
+# 2,771 of overflow at the centre of both strips on oqs-09's placement. The
+# stage stops after fifteen and goes on with the overflow, which the detailed
+# route is left to settle.
 global_route -congestion_iterations $oqs_congestion_iterations -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
