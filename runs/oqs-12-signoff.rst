@@ -5,10 +5,9 @@ oqs-12: first full sign-off run of the top
 with the partitions as the abstract and GDS of egq-14, every check in both
 modes. It ran beside the project's own scripts on the same databases.
 
-The run's checks through routing are recorded below. Its DRC check, which
-cuts the top's GDS into windows, was still running 54 minutes into the run
-when this record was written, so the run gives no verdict here and DRC is not
-recorded for the top.
+The run took 61 minutes, most of it in DRC::
+
+    SIGNOFF FAIL oqs (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical, sdc, levels
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +34,12 @@ recorded for the top.
      - the eight partition scan inputs differ from the synthesized netlist (stitched after synthesis); against the RTL, 162 of 3,625 registers' next states differ and 42 RTL registers have no partner, among them the class bit 2 of ``u_admit.packet_class``, which synthesis removed
    * - sdc
      - the scan ports had no ``[[timing.port]]`` budget in ``func``; the entry is now in ``signoff/oqs.toml``
+   * - drc
+     - 408 markers in 13 rules on 511 of the die's 2,553 windows, none of them in rules that stock blocks break: M4 spacing (194) and bends (88), V4 spacing (68), V5 (20), M5, M6, M7, V3 and V6, most of them at the centre of the south strip; the GDS matches the database
+   * - levels
+     - fails because the partition's own run (egq-16) fails
    * - power
-     - passes 4 of 4, each partition counted with the 94.54 mW of its own run
+     - 423.6 mW at TT, each partition counted with the 94.54 mW of its own run
    * - mutants, bench, coverage
      - pass; the two survivors (25 and 108) change ``u_admit.packet_class`` of a source with no open packet
    * - size, design, placement, parasitics, corners, grid, macros, constrained, exceptions, lock

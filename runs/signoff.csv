@@ -17,3 +17,22 @@ egq,setup_slack_ns,-0.81773
 egq,synth_cells,28050
 egq,timed_endpoints,26350
 egq,wire_length_um,685166
+oqs,bench_egress_cells_per_kcycle,1000
+oqs,bench_empty_queue_latency_cycles,8
+oqs,bench_express_latency_cycles,8
+oqs,bench_ingress_cells_per_kcycle,1000
+oqs,bench_window_end_ns,7818
+oqs,bench_window_start_ns,3162
+oqs,cell_area_um2,6065.11
+oqs,core_area_um2,244094
+oqs,die_area_um2,247112
+oqs,excepted_endpoints,356
+oqs,exceptions,16
+oqs,hold_slack_ns,-0.423877
+oqs,max_delays_ns,11.1636
+oqs,period_ns,1.16364
+oqs,power_mw,423.601
+oqs,setup_slack_ns,-0.883911
+oqs,synth_cells,19775
+oqs,timed_endpoints,20604
+oqs,wire_length_um,1.60267e+06

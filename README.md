@@ -14,7 +14,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
 ## Targets and results
 
-Figures name the run in `runs/` that made them and the commit of the RTL or flow that the run used. The design is not signed off. Both levels have been carried to a GDS once (the partition in egq-14, the top in oqs-11) on RTL 5675eeb. The partition's full sign-off run (egq-16) fails on structure (since mended), routing, slack, clocks and electrical; the top's first full run (oqs-12) fails on structure, crossings, gate-level simulation, equivalence, RTL comparison, slack, clocks, electrical, IR drop, SDC budgets of the scan ports (since mended), LVS shorts and routing; its DRC check had not finished when these figures were taken, so the top has no DRC result and the run no verdict. Every miss stands in `signoff/pending`.
+Figures name the run in `runs/` that made them and the commit of the RTL or flow that the run used. The design is not signed off. Both levels have been carried to a GDS once (the partition in egq-14, the top in oqs-11) on RTL 5675eeb. The partition's full sign-off run (egq-16) fails on structure (since mended), routing, slack, clocks and electrical; the top's first full run (oqs-12) fails on structure, crossings, gate-level simulation, equivalence, RTL comparison, slack, clocks, electrical, IR drop, SDC budgets of the scan ports (since mended), LVS shorts, routing, DRC and levels (SIGNOFF FAIL, 15 passed). Every miss stands in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -31,9 +31,9 @@ Figures name the run in `runs/` that made them and the commit of the RTL or flow
 | partition detailed route | no violation | 4 M4 spacing violations, one in each bank column | egq-14 |
 | top global route | no overflow | 3,611 after 15 extra iterations, 1,522 of it in the north strip at the centre over the flow-table macros; 2,771 after 30 in a scratch run of oqs-09's placement (oqs-10) | oqs-11 |
 | top detailed route | no violation | 2,949 after two iterations (18,854 after the first), most of them end-of-line keep-outs, shorts and spacing on M2 to M4 | oqs-11 |
-| DRC, LVS, antennas | clean | partition: DRC passes on 76 of 378 windows (SRAMs as black boxes), LVS passes by tracing metal to the cells' pins (the kit has no LVS deck), no antenna violation in the router's check (sign-off has no antenna rules for the kit); top: LVS finds 255 shorts from the detailed route's violations, the routing check fails on them, and DRC had not finished | egq-16, oqs-11 |
+| DRC, LVS, antennas | clean | partition: DRC passes on 76 of 378 windows (SRAMs as black boxes), LVS passes by tracing metal to the cells' pins (the kit has no LVS deck), no antenna violation in the router's check (sign-off has no antenna rules for the kit); top: LVS finds 255 shorts from the detailed route's violations, the routing check fails on them, and DRC finds 408 markers in 13 rules on 511 of 2,553 windows (M4 spacing and bends, V4 to V6 spacing), most at the south centre | egq-16, oqs-11 |
 | static IR drop | 1.0% in `egq`, 2.0% in `oqs` | partition 0.457% on VDD, 0.408% on VSS, with ideal supplies on its M6 pins; top 4.97% on VDD and 4.76% on VSS, worst over `u_egq1` and `u_egq2`, with ideal supplies on its 51 M9 pin shapes | egq-16, oqs-12 |
-| power | | partition 94.5 mW at TT on `test=workload` | egq-16 |
+| power | | partition 94.5 mW, top 423.6 mW with the partitions, at TT on `test=workload` | egq-16, oqs-12 |
 | partition utilization | 52% | 55.1% placed, 57.2% routed | egq-11, egq-14 (`make report-vt-egq`) |
 | partition cells | about 24,000 | 28,050 at synthesis | egq-16 |
 | top's own cells | about 16,000 | 16,985 at synthesis (oqs-01, synthesis buffers removed); 42,083 placed, most of them bus repeaters | oqs-01, oqs-11 |
