@@ -51,7 +51,7 @@ Figures name the run in `runs/` that made them and the commit of the RTL or flow
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants (`signoff run --only lock,design,bench,mutants`), the partition's flow through global placement (`make egq-gpl`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of ee53b4b with an empty HOME passed all nine steps in about 14 minutes on 15 cores shared with the top's sign-off run; later commits change only documents, run records and the pending list.
+It runs the function checks of both levels with mutants (`signoff run --only lock,design,bench,mutants`), the partition's flow through global placement (`make egq-gpl`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 478bf70 with an empty HOME passed all nine steps in about 14 minutes; later commits change only documents, run records and the pending list.
 
 ## Build
 
@@ -86,6 +86,7 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 - Constraints of both levels in `func` and `shift`, with the aging derate, the transition limits and the port budgets.
 - Both levels carried once from synthesis to GDS: the partition (egq-14) and the top (oqs-11). The partition's abstract (LEF and slow, typical and fast Liberty, one corner a session) is written from its routed database.
 - A full sign-off run of the partition in both modes (egq-16): DRC, LVS, IR drop, power, gate-level simulation, equivalence, crossings and the function checks pass.
+- A full sign-off run of the top in both modes (oqs-12), with the partitions' abstract and GDS: it fails on fourteen checks, each in `signoff/pending` with its figure.
 - The project's scripts run on the routed partition: scan shift passes, SLVT share passes; the clock, flat-timing, trunk-layer, floorplan and four-state checks run and fail with their figures above.
 - The top's floorplan check passes every rule on the placed top (oqs-11), after the channel rows at the partitions' edges were taken out and the scan outputs got port buffers.
 
