@@ -20,6 +20,9 @@ EGQ_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(EGQ_DIR)/reports OBJECTS_DIR=$(EGQ_DIR)/objects \
   DONT_USE_CELLS='$(EGQ_DONT_USE)'
 
+# Threads are pinned, so that a run repeats exactly.
+EGQ_ROUTE_THREADS ?= 12
+
 egq_run = $(EGQ_ORFS) NUM_CORES=$(2) run RUN_SCRIPT=$(CURDIR)/flow/egq/$(1).tcl RUN_LOG_NAME_STEM=$(3)
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
@@ -78,7 +81,7 @@ $(EGQ_DIR)/5_1_grt.odb: $(EGQ_DIR)/4_cts.odb $(EGQ_DIR)/stamps/grt.sum
 	$(call egq_run,global_route,8,5_1_grt)
 
 $(EGQ_DIR)/5_route.odb: $(EGQ_DIR)/5_1_grt.odb $(EGQ_DIR)/stamps/route.sum
-	$(call egq_run,detail_route,12,5_2_route)
+	$(call egq_run,detail_route,$(EGQ_ROUTE_THREADS),5_2_route)
 
 # repair on the extracted routed database, then an incremental route
 # The ECO round stands apart from the chain to the final database until its
