@@ -31,7 +31,7 @@ signoff-oqs: oqs-final
 # give, and the target fails if any of them fails
 OWN_CHECKS = check-floorplan-egq check-floorplan-oqs check-four-state \
   check-scan-shift-egq check-scan-shift-oqs report-trunk-egq report-trunk-oqs \
-  report-vt-egq report-vt-oqs report-clock report-flat-timing
+  report-vt-egq report-vt-oqs report-clock report-flat-timing check-views
 
 .PHONY: own-checks
 own-checks:

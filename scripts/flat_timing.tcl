@@ -57,6 +57,9 @@ if {$level eq "egq"} {
   set partition_spef $egq_dir/6_final.spef
 }
 set sdc constraints/${level}_func.sdc
+if {[info exists flat_sdc]} {
+  set sdc $flat_sdc
+}
 
 foreach file [concat $libraries $netlists $top_spef $partition_spef $sdc] {
   if {![file exists $file]} {

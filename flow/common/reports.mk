@@ -5,7 +5,8 @@ FLAT_LEVEL ?= oqs
 REPORT_PYTHON = openroad -no_init -no_splash -exit -python
 REPORT_STA = FLAT_EGQ_DIR=$(EGQ_BUILD) FLAT_OQS_DIR=$(OQS_BUILD) sta -no_init -no_splash -exit
 
-.PHONY: report-trunk report-trunk-egq report-trunk-oqs report-vt-egq report-vt-oqs report-clock report-flat-timing report-selftest
+.PHONY: report-trunk report-trunk-egq report-trunk-oqs report-vt-egq report-vt-oqs report-clock report-flat-timing \
+  check-views report-selftest
 
 # clock trunk layers on the routed levels
 report-trunk-egq:
@@ -49,9 +50,28 @@ report-flat-timing:
 	FLAT_LEVEL=$(FLAT_LEVEL) FLAT_CORNER=fast $(REPORT_STA) scripts/flat_timing.tcl || status=1; \
 	exit $$status
 
+# The partition's views read as the top reads them, against the routed
+# partition flat, one corner a session. The flat side writes its table into
+# VIEWS_REPORTS, and the model side of the same corner compares with it.
+VIEWS_REPORTS ?= build/reports/views
+VIEWS_STA = VIEWS_EGQ_DIR=$(EGQ_BUILD) VIEWS_OUT=$(VIEWS_REPORTS) sta -no_init -no_splash -exit
+
+check-views:
+	mkdir -p $(VIEWS_REPORTS)
+	status=0; \
+	for corner in slow fast; do \
+	  VIEWS_SIDE=flat VIEWS_CORNER=$$corner $(VIEWS_STA) scripts/view_check.tcl > $(VIEWS_REPORTS)/flat_$$corner.log 2>&1 \
+	    || { grep '^FAIL' $(VIEWS_REPORTS)/flat_$$corner.log || echo "FAIL view check $$corner: flat side stopped"; status=1; continue; }; \
+	  VIEWS_SIDE=model VIEWS_CORNER=$$corner $(VIEWS_STA) scripts/view_check.tcl > $(VIEWS_REPORTS)/model_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^view check /,$$p' $(VIEWS_REPORTS)/model_$$corner.log; \
+	  grep -qE "^(PASS|FAIL) view check $$corner" $(VIEWS_REPORTS)/model_$$corner.log \
+	    || { echo "FAIL view check $$corner: no verdict in $(VIEWS_REPORTS)/model_$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
 report-selftest:
 	status=0; \
-	for test in trunk vt clock flat; do \
+	for test in trunk vt clock flat views; do \
 	  EGQ_BUILD=$(EGQ_BUILD) bash tests/cases/$${test}_selftest.sh || status=1; \
 	done; \
 	exit $$status
