@@ -305,17 +305,39 @@ latency and input paths. The partition's abstract therefore carries derated
 check values: after the model is written, each input pin's worst setup and hold
 is measured without and with ``flow/common/derate.tcl``, and the value in the
 Liberty is shifted by the difference. Its clock-to-output arcs stay nominal and
-must be derated by the user, as the top's constraints do. Read that way, the
-slow and fast models give the derated flat partition's setup and hold values to
-within 0.01 ps, and its latest clock-to-output times to within 2 ps (run
-handoff-02).
+must be derated by the user, as the top's constraints do.
 
-Two limits remain. A model has one clock-to-output time for each output edge,
-the latest, so the earliest arrival that a hold check at the user sees is 16 to
-28 ps late at SS and 8 to 13 ps late at FF on the outputs compared, and hold
-through them is optimistic by that much. The top's own models, written by
-``flow/common/handoff_views.tcl``, still carry nominal check values. Flat timing
-across both levels (``make report-flat-timing``) has neither error.
+``make check-views`` holds the partition's slow and fast views to the routed
+partition, one corner a session. It times ``build/egq/6_final.v`` flat with its
+SPEF and the functional constraints less their driving cells, reads the view in a
+one-instance shell with the top's derates, and compares the setup and hold value
+of every input edge and the earliest and latest clock-to-output of every output
+edge, with the clock at the partition's pin at 0. It fails when a value differs by
+more than 2 ps or is found on one side only, and writes its tables and logs into
+``build/reports/views/``. On the views of egq-19 every setup and hold value agrees
+to 0.01 ps, and the check fails on the outputs (run handoff-03):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view value against the flat partition
+     - SS
+     - FF
+     - effect at the user
+   * - earliest clock-to-output, every output
+     - 16.2 to 25.0 ps late
+     - 9.4 to 15.3 ps late
+     - hold through the outputs optimistic by as much
+   * - latest clock-to-output, outputs with long wires to their pins
+     - up to 3.4 ps early
+     - up to 4.7 ps early
+     - setup through them optimistic by as much
+
+A model has one clock-to-output time for each output edge, the latest, which the
+user's early derate scales, so the earliest arrival cannot be carried. Both stand
+as misses. The top's own models, written by ``flow/common/handoff_views.tcl``,
+still carry nominal check values and are not checked this way. Flat timing across
+both levels (``make report-flat-timing``) has none of these errors.
 
 The clock-trunk layers of both routed levels are reported by ``make
 report-trunk`` into ``build/reports/``, which fails unless both are clean.

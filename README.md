@@ -75,7 +75,7 @@ It runs the function checks of both levels with mutants and coverage (`signoff r
 
 Each stage writes a database under `build/` and is redone when the content of its inputs changes. Run records are in `runs/`, one table for each level (`runs/egq.csv`, `runs/oqs.csv`), the sign-off figures in `runs/signoff.csv`, and a short record of each run that decided something.
 
-The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utilization with a window for the placed and one for the routed partition, the top's aspect ratio, keep-outs, pin sides, macro orientation, layers, chains, scan enable), `make check-scan-shift-egq check-scan-shift-oqs`, `make check-four-state`, `make report-trunk` (clock-trunk layers of both levels, written to `build/reports`), `make report-vt-egq report-vt-oqs` (SLVT share and utilization), `make report-clock` (flat skew and insertion delay) and `make report-flat-timing`. Each has a self-test that feeds it a bad input (`make check-floorplan-selftest check-selftest-sims report-selftest`). The floorplan self-test (with a placed partition lifted to 53% for the stage windows), the simulation, trunk-layer and Vt self-tests were seen to fail their bad inputs; the aspect rule was seen to fail on the top's own 4.28:1 outline (oqs-17). The clock and flat-timing self-tests feed only missing files; both scripts were seen to fail on the routed partition of egq-14, whose insertion, skew, setup and hold were over their limits.
+The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utilization with a window for the placed and one for the routed partition, the top's aspect ratio, keep-outs, pin sides, macro orientation, layers, chains, scan enable), `make check-scan-shift-egq check-scan-shift-oqs`, `make check-four-state`, `make report-trunk` (clock-trunk layers of both levels, written to `build/reports`), `make report-vt-egq report-vt-oqs` (SLVT share and utilization), `make report-clock` (flat skew and insertion delay), `make report-flat-timing` and `make check-views` (the partition's slow and fast views against the routed partition). Each has a self-test that feeds it a bad input (`make check-floorplan-selftest check-selftest-sims report-selftest`). The floorplan self-test (with a placed partition lifted to 53% for the stage windows), the simulation, trunk-layer and Vt self-tests were seen to fail their bad inputs; the aspect rule was seen to fail on the top's own 4.28:1 outline (oqs-17). The view check's self-test shifts one setup value and one clock-to-output arc of the slow view and saw both fail (handoff-03), and the check itself fails on egq-19's views at their earliest and latest clock-to-output, a listed miss. The clock and flat-timing self-tests feed only missing files; both scripts were seen to fail on the routed partition of egq-14, whose insertion, skew, setup and hold were over their limits.
 
 ## Tools
 
@@ -97,7 +97,7 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 - The partition's sign-off run passes DRC, LVS, IR drop (0.520%), power, gate-level simulation, equivalence, RTL comparison, crossings, clocks and the function checks (egq-22).
 - The top's structure, crossing, equivalence and RTL comparison checks pass on the databases of oqs-12 (oqs-16), with every constant output, unread input and clock crossing listed with its reason and scheme.
 - The four-state simulation passes with the routed partition inside the synthesized top, since synthesis keeps register arrays out of yosys memories (four-state-01, egq-19).
-- The partition's abstract carries derated setup and hold values, within 0.01 ps of the derated flat partition (handoff-02); the hand-off views and stand-alone SDC build with `make handoff` and reproduce sign-off's worst slacks (handoff-01).
+- The partition's abstract carries derated setup and hold values, within 0.01 ps of the derated flat partition on every input of egq-19 (handoff-02, handoff-03); the hand-off views and stand-alone SDC build with `make handoff` and reproduce sign-off's worst slacks (handoff-01).
 
 ## Open
 
@@ -106,6 +106,6 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 - The trunk keeps 147.8 um off M5-M6 in the routed partition (egq-19); the route stages do not hold the trunk's layers. Routing the trunk first and holding it as special wiring worked on a trial (egq-18) but is not in the flow.
 - The top has not been routed on its new floorplan. Its global route had no overflow on a scratch copy with every non-default rule taken off (oqs-13), but in the flow, with the spine's wide rule, it kept overflow after 50 iterations and was stopped (oqs-17); that run also took a tree-stage view of the partition whose latency was too short, which the abstract stage now fixes. The spine estimate across levels is 640.5 ps of insertion against 600 ps (oqs-15). Every figure of the top's sign-off (slack, clocks, electrical, IR, LVS, routing, DRC, levels, gate-level simulation) stands from the former floorplan (oqs-12) until a new run.
 - The top is 4.28:1 against "about 5:1" (R23): partitions 292.2 um wide would give 5.02:1 but lengthen the spine by about 100 um against the insertion budget.
-- The views' earliest clock-to-output is not modelled (one Liberty arc carries the latest), so hold on paths from the partitions' outputs reads 8 to 28 ps optimistic at the top (handoff-02); flat timing covers it.
+- The views' earliest clock-to-output is not modelled (one Liberty arc carries the latest), so hold on paths from the partitions' outputs reads 9 to 25 ps optimistic at the top, and the latest reads up to 4.7 ps early on outputs with long pin wires (`make check-views` on egq-19's views, handoff-03); flat timing covers both.
 - No run tests a core reset shorter than one `hclk` cycle.
 - Release 1.0 has not been made: it waits for sign-off runs of both levels on one clean build.
