@@ -6,7 +6,7 @@ REPORT_PYTHON = openroad -no_init -no_splash -exit -python
 REPORT_STA = FLAT_EGQ_DIR=$(EGQ_BUILD) FLAT_OQS_DIR=$(OQS_BUILD) sta -no_init -no_splash -exit
 
 .PHONY: report-trunk report-trunk-egq report-trunk-oqs report-vt-egq report-vt-oqs report-clock report-flat-timing \
-  check-views report-selftest
+  report-clock-depth report-clock-estimate check-views report-selftest
 
 # clock trunk layers on the routed levels
 report-trunk-egq:
@@ -49,6 +49,22 @@ report-flat-timing:
 	FLAT_LEVEL=$(FLAT_LEVEL) FLAT_CORNER=slow $(REPORT_STA) scripts/flat_timing.tcl || status=1; \
 	FLAT_LEVEL=$(FLAT_LEVEL) FLAT_CORNER=fast $(REPORT_STA) scripts/flat_timing.tcl || status=1; \
 	exit $$status
+
+# Clock estimate across the levels before the top is routed: the partition's
+# registers behind its clock pin on its tree database, then the top's tree
+# database with that range (ESTIMATE_INSIDE, two values in ps), one corner a
+# session.
+CLOCK_CORNER ?= slow
+ESTIMATE_DB ?= $(OQS_DIR)/4_cts.odb
+
+report-clock-depth:
+	$(EGQ_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/clock_depth.tcl RUN_LOG_NAME_STEM=clock_depth_$(CLOCK_CORNER) \
+	  DEPTH_CORNER=$(CLOCK_CORNER)
+
+report-clock-estimate:
+	test -n "$(ESTIMATE_INSIDE)" || { echo "ESTIMATE_INSIDE: give the partition's register range, from make report-clock-depth"; exit 1; }
+	$(OQS_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/clock_estimate.tcl RUN_LOG_NAME_STEM=clock_estimate_$(CLOCK_CORNER) \
+	  ESTIMATE_DB=$(abspath $(ESTIMATE_DB)) ESTIMATE_CORNER=$(CLOCK_CORNER) ESTIMATE_INSIDE="$(ESTIMATE_INSIDE)"
 
 # The partition's views read as the top reads them, against the routed
 # partition flat, one corner a session. The flat side writes its table into
