@@ -42,9 +42,10 @@ written to 0.01 ps. An arc is a table over seven loads from 2.88 to 184.32 fF,
 and the curvature of the tables of egq-19 gives about 0.2 ps of interpolation
 error at the 10 fF used. At SS the model's clock-to-output arcs are derated at
 the top as cell delay (1.09 late), while the flat partition derates the same
-wire by 1.07. Raising the flat partition's late net derate to 1.09 moved the
-latest arrival at its outputs by at most 1.45 ps (``scan_out[1]``, about 78 ps
-of wire on the path, clock tree included). These add to about 1.7 ps. At FF the
+wire by 1.07. Raising the flat partition's late net derate to 1.09, in one
+session outside the check, moved the latest arrival at its outputs by at most
+1.45 ps (``scan_out[1]``, about 78 ps of wire on the path, clock tree
+included). These add to about 1.7 ps. At FF the
 cell and net derates are equal.
 
 Run on egq-19

@@ -80,6 +80,11 @@ placement parasitics: the top's register and SRAM clock pins by arrival, and
 the partition's registers as each pin's arrival plus the earliest and latest
 clock-tree paths of the view, scaled by 1.09. The tree of oqs-11 is read
 with the narrow clock wire of its stage, the new one with the wide wire.
+The script is ``scripts/clock_estimate.tcl`` (``make report-clock-estimate``
+with ``ESTIMATE_INSIDE="386.541 797.617"``, the view's paths times 1.09), which
+gives the second run's column again from that run's kept tree database; the
+oqs-11 column (``ESTIMATE_CLOCK_LAYER=M6``) was not rerun, since its database
+is not kept.
 
 .. list-table::
    :header-rows: 1

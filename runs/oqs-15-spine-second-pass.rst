@@ -83,7 +83,14 @@ Across levels
 The figures come from one scratch script on the tree database, one corner a
 session, on placement parasitics with the stage's clock wire: the top's pins and
 registers by arrival, and the partition's registers as the latest pin plus the
-range measured on the partition's database at that corner.
+range measured on the partition's database at that corner. The scripts are
+``scripts/clock_estimate.tcl`` and, for the partition's ranges,
+``scripts/clock_depth.tcl`` with ``DEPTH_CLOCK_LAYER=M5`` (``make
+report-clock-depth``, ``make report-clock-estimate``); rerun on the kept
+databases they give the partition table and both linked-pad columns again.
+The two tree-stage views came from a scratch copy of the abstract stage, whose
+clock wire and propagation 4b2f4b7 took into the stage with the tree stage's
+present clock wire, so they are not written again as they were.
 
 .. list-table::
    :header-rows: 1
