@@ -62,6 +62,10 @@ module egq
   logic [NUM_CLASSES-1:0]                grant_allowed;
 
   logic [3:0][8:0]                       pending;
+  logic [3:0][8:0]                       pending_up;
+  logic [3:0][8:0]                       pending_down;
+  logic [3:0]                            pending_inc;
+  logic [3:0]                            pending_dec;
   logic [3:0]                            port_arrival;
   logic [3:0]                            port_granted;
   logic [3:0]                            lead_waiting;
@@ -165,6 +169,10 @@ module egq
     for (int q = 0; q < 4; q++) begin
       port_arrival[q]    = cell_valid && cell_dest[q];
       port_granted[q]    = gr_valid && gr_port == 2'(q);
+      pending_inc[q]     = port_arrival[q] && !port_granted[q];
+      pending_dec[q]     = port_granted[q] && !port_arrival[q];
+      pending_up[q]      = pending[q] + 9'd1;
+      pending_down[q]    = pending[q] - 9'd1;
       lead_now[q]        = lead_waiting[q] || (port_arrival[q] && pending[q] == 9'd0);
       lead_select_now[q] = lead_waiting[q] ? lead_select[q] : cell_select[q];
     end
@@ -177,10 +185,13 @@ module egq
         lead_waiting[q] <= 1'b0;
         lead_select[q]  <= '0;
       end else begin
-        if (port_arrival[q] && !port_granted[q])
-          pending[q] <= pending[q] + 9'd1;
-        else if (port_granted[q] && !port_arrival[q])
-          pending[q] <= pending[q] - 9'd1;
+        // The grant arrives late in the cycle, so both counts are formed
+        // ahead and the grant only selects. Written as a mux, synthesis
+        // merged the two adders into one whose operand waits for the grant
+        // (egq-22: -85.4 ps from gr_port[0]).
+        pending[q] <= ({9{pending_inc[q]}} & pending_up[q])
+                    | ({9{pending_dec[q]}} & pending_down[q])
+                    | ({9{!pending_inc[q] && !pending_dec[q]}} & pending[q]);
 
         lead_waiting[q] <= lead_now[q] && !port_granted[q];
         lead_select[q]  <= lead_select_now[q];
