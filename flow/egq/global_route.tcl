@@ -36,8 +36,12 @@ foreach {layer adjustment} $egq_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+source $common/wide_nets.tcl
+route_wide_nets_first [split [string map {- " "} $egq_clock_trunk_layers]] $reports/5_1_wide_congestion.rpt
+
 global_route -resistance_aware -critical_nets_percentage $egq_critical_nets -congestion_iterations 100 \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
+release_wide_nets
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

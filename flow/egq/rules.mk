@@ -46,7 +46,7 @@ $(EGQ_DIR)/stamps/cts.sum: FORCE
 	@$(call egq_stamp,flow/egq/cts.tcl flow/egq/clock_trunk.tcl $(EGQ_ROUTE_INPUTS) flow/egq/config.mk flow/egq/settings.tcl $(EGQ_SDC) $(EGQ_COMMON))
 
 $(EGQ_DIR)/stamps/grt.sum: FORCE
-	@$(call egq_stamp,flow/egq/global_route.tcl $(EGQ_ROUTE_INPUTS) flow/egq/config.mk flow/egq/settings.tcl $(EGQ_SDC) $(EGQ_COMMON))
+	@$(call egq_stamp,flow/egq/global_route.tcl flow/common/wide_nets.tcl $(EGQ_ROUTE_INPUTS) flow/egq/config.mk flow/egq/settings.tcl $(EGQ_SDC) $(EGQ_COMMON))
 
 $(EGQ_DIR)/stamps/route.sum: FORCE
 	@$(call egq_stamp,flow/egq/detail_route.tcl $(EGQ_ROUTE_INPUTS) flow/egq/config.mk flow/egq/settings.tcl $(EGQ_COMMON))
