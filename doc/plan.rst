@@ -630,6 +630,15 @@ brings (15.5 minutes on 4 threads, 3.6 minutes for egq-18's tree) and ends
 without overflow. The same tree without the rule reaches 341.6 ps and 63 pins
 over 50 ps (worst 161.7 ps) at global route, so the rule stays.
 
+Among all the other nets the wide trunk finds too few free tracks, and on the
+netlist of the new pending count the one-pass global route was still at extra
+iteration 59 of 100 after 40 minutes (egq-24). The global route therefore takes
+the 153 nets with the wide rule first and alone, then keeps their guides on M5
+and M6 free with obstructions as wide as the wire and its spacing while the other
+nets are routed, and takes the obstructions off before the detailed route, as the
+top does for its spine. The wide pass takes 17 s and the rest ends without
+overflow after 8 extra iterations.
+
 Top spine
 ~~~~~~~~~
 
