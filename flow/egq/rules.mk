@@ -24,7 +24,7 @@ egq_run = $(EGQ_ORFS) NUM_CORES=$(2) run RUN_SCRIPT=$(CURDIR)/flow/egq/$(1).tcl 
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a checkout that only touches dates rebuilds nothing.
-egq_stamp = mkdir -p $(@D); sha256sum $(1) > $@.new; \
+egq_stamp = mkdir -p $(@D); sha256sum $(1) > $@.new; $(if $(2),echo '$(2)' >> $@.new;) \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(EGQ_DIR)/stamps/synth.sum: FORCE
@@ -52,7 +52,7 @@ $(EGQ_DIR)/stamps/eco.sum: FORCE
 	@$(call egq_stamp,flow/egq/eco.tcl flow/common/eco.tcl $(EGQ_ROUTE_INPUTS) flow/egq/config.mk flow/egq/settings.tcl $(EGQ_SDC) $(EGQ_COMMON))
 
 $(EGQ_DIR)/stamps/final.sum: FORCE
-	@$(call egq_stamp,flow/egq/final.tcl $(EGQ_ROUTE_INPUTS) flow/egq/config.mk flow/egq/settings.tcl $(EGQ_SDC) $(EGQ_COMMON))
+	@$(call egq_stamp,flow/egq/final.tcl $(EGQ_ROUTE_INPUTS) flow/egq/config.mk flow/egq/settings.tcl $(EGQ_SDC) $(EGQ_COMMON),routed $(EGQ_ROUTED))
 
 $(EGQ_DIR)/stamps/abstract.sum: FORCE
 	@$(call egq_stamp,flow/egq/abstract.tcl flow/common/model_checks.tcl flow/egq/settings_route.tcl flow/egq/config.mk flow/egq/settings.tcl $(EGQ_SDC) $(EGQ_COMMON))
@@ -80,14 +80,17 @@ $(EGQ_DIR)/5_1_grt.odb: $(EGQ_DIR)/4_cts.odb $(EGQ_DIR)/stamps/grt.sum
 $(EGQ_DIR)/5_route.odb: $(EGQ_DIR)/5_1_grt.odb $(EGQ_DIR)/stamps/route.sum
 	$(call egq_run,detail_route,12,5_2_route)
 
-# repair on the extracted routed database, then an incremental route
-# The ECO round stands apart from the chain to the final database until its
-# detailed route converges (egq-21).
+# repair on the extracted routed database, then a new route
 $(EGQ_DIR)/5_3_eco.odb: $(EGQ_DIR)/5_route.odb $(EGQ_DIR)/stamps/eco.sum
-	$(call egq_run,eco,4,5_3_eco)
+	$(call egq_run,eco,6,5_3_eco)
 
-$(EGQ_DIR)/6_final.odb: $(EGQ_DIR)/5_route.odb $(EGQ_DIR)/stamps/final.sum
-	$(call egq_run,final,4,6_final)
+# The final stage takes the ECO round's database, or the detailed route's
+# with EGQ_ECO=0.
+EGQ_ECO ?= 1
+EGQ_ROUTED = $(if $(filter 1,$(EGQ_ECO)),5_3_eco,5_route)
+
+$(EGQ_DIR)/6_final.odb: $(EGQ_DIR)/$(EGQ_ROUTED).odb $(EGQ_DIR)/stamps/final.sum
+	$(call egq_run,final,4,6_final) EGQ_ROUTED=$(EGQ_ROUTED)
 
 # The merge streams 6_final.def with the kit's cell layouts; the SRAMs are
 # abstracts without layout.
