@@ -63,30 +63,28 @@ eco_legalize $snapshot
 global_connect
 check_placement -verbose
 check_supplies 0
+# saved so that the route can be run again without the repair
+write_db $results/5_3_eco_placed.odb
 
 # routing
-# Every net whose pins changed or moved loses its wires, and so do the nets
-# of the detailed route's own violations. The global router then routes
-# those nets alone, with the wires of all others as blockages.
-set reroute [eco_touched_nets $snapshot]
-foreach net [eco_violation_nets $reports/5_2_route_drc.rpt] {
-  if {$net ni $reroute} {
-    lappend reroute $net
-  }
-}
-foreach net $reroute {
-  if {[$net getWire] ne "NULL"} {
+# Repair changes thousands of nets, and a detailed route that kept the wires
+# of the rest did not converge (egq-21). Every wire is destroyed, the clock's
+# too, and the partition is routed again from a fresh global route. Clock
+# nets that kept their wires under new guides failed the router's
+# connectivity check after its first iteration (DRT-0206, egq-23).
+eco_touched_nets $snapshot
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  grt::add_net_to_route $net
 }
+
 set_routing_layers -signal $egq_signal_layers -clock $egq_clock_trunk_layers
 foreach {layer adjustment} $egq_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Overflow left here is settled by the detailed router, which sees the real
-# tracks beside the old wires.
-global_route -congestion_iterations $egq_eco_congestion_iterations -allow_congestion \
+global_route -critical_nets_percentage $egq_critical_nets \
+  -congestion_iterations $egq_eco_congestion_iterations \
   -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
 write_db $results/5_3_eco_grt.odb
 

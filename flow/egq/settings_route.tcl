@@ -64,5 +64,5 @@ set egq_eco_hold_margin 10
 # that no data-path change recovers.
 set egq_eco_setup_tns 100
 set egq_eco_setup_iterations 300
-set egq_eco_congestion_iterations 10
-set egq_eco_route_iterations 20
+set egq_eco_congestion_iterations 100
+set egq_eco_route_iterations 64
