@@ -84,9 +84,10 @@ $(EGQ_DIR)/5_route.odb: $(EGQ_DIR)/5_1_grt.odb $(EGQ_DIR)/stamps/route.sum
 $(EGQ_DIR)/5_3_eco.odb: $(EGQ_DIR)/5_route.odb $(EGQ_DIR)/stamps/eco.sum
 	$(call egq_run,eco,6,5_3_eco)
 
-# The final stage takes the ECO round's database, or the detailed route's
-# with EGQ_ECO=0.
-EGQ_ECO ?= 1
+# The final stage takes the detailed route's database, or the ECO round's
+# with EGQ_ECO=1. The round's full route converges but ends with worse slack
+# and slew than the route it started from (egq-23), so it is off by default.
+EGQ_ECO ?= 0
 EGQ_ROUTED = $(if $(filter 1,$(EGQ_ECO)),5_3_eco,5_route)
 
 $(EGQ_DIR)/6_final.odb: $(EGQ_DIR)/$(EGQ_ROUTED).odb $(EGQ_DIR)/stamps/final.sum
