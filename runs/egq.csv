@@ -28,3 +28,5 @@ egq-20-clock-third-pass,clock tree (scratch),-32.5,-311.1,8.5,,,20155
 egq-20-clock-third-pass,global route (scratch),-71.6,-1989.4,7.1,0,,20161
 egq-21-eco,ECO repair (changed nets estimated; detailed route stopped),-114.8,-21746,10.0,1052,,21118
 egq-21-eco,ECO repair with repair_design after hold (changed nets estimated; detailed route stopped),-114.8,-25476,10.0,1061,,21143
+egq-23-eco-route,ECO repair (changed nets estimated),-112.5,-2491.1,10.0,,,20444
+egq-23-eco-route,ECO full route (stage; extracted),-143.1,-11065.8,-41.2,0,4,20444
