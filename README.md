@@ -69,7 +69,7 @@ It runs the function checks of both levels with mutants and coverage (`signoff r
     make oqs-place        # the top on the partition's abstract (EGQ_ABSTRACT_SOURCE=3_place or 4_cts before the partition is routed)
     make oqs-route        # the top's clock tree, global and detailed route
     make oqs-final        # the top's final database, netlist, SPEF and GDS with the partition's GDS merged
-    make egq-eco oqs-eco  # repair on the extracted routed level and an incremental route; outside the chain, since its route does not converge (egq-21)
+    make egq-eco oqs-eco  # repair on the extracted routed level, then a route; the partition's final stage takes its round with EGQ_ECO=1 (egq-23)
     make handoff          # GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode for each level, in build/handoff
     make signoff          # both levels to GDS, the sign-off command and the project's own checks
 
@@ -101,7 +101,7 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 
 ## Open
 
-- The partition misses setup by 85.4 ps at SS on the grant ports into the scheduler's pending registers, has 2,763 data pins over the slew limit on bus repeaters, and keeps four M4 violations at its bank columns (egq-22). No repair runs after routing: the ECO round repairs on the extracted database but its detailed route does not converge (egq-21).
+- The partition misses setup by 85.4 ps at SS on the grant ports into the scheduler's pending registers, has 2,763 data pins over the slew limit on bus repeaters, and keeps four M4 violations at its bank columns (egq-22). The ECO round repairs on the extracted database and its full route of the partition now converges, but sign-off then reads setup -143.2 ps at SS, hold -35.8 ps at FF and 2,003 slew pins, so the final stage keeps the detailed route's database (egq-23). The M4 violations need a 0.048 um step between the two macros of each bank column, because the upper macro's `rd_out[0]` pin lies inside the lower macro's wide-metal keep-out.
 - The partition's tree inserts 310.4 ps routed against the plan's 250 ps (R19). A third tree with a wide trunk rule reaches 261.3 ps at global route but keeps 23 clock pins over 50 ps (egq-20, scratch) and is in the flow from this commit, not yet routed.
 - The trunk keeps 147.8 um off M5-M6 in the routed partition (egq-19); the route stages do not hold the trunk's layers. Routing the trunk first and holding it as special wiring worked on a trial (egq-18) but is not in the flow.
 - The top has not been routed on its new floorplan. Its global route had no overflow on a scratch copy with every non-default rule taken off (oqs-13), but in the flow, with the spine's wide rule, it kept overflow after 50 iterations and was stopped (oqs-17); that run also took a tree-stage view of the partition whose latency was too short, which the abstract stage now fixes. The spine estimate across levels is 640.5 ps of insertion against 600 ps (oqs-15). Every figure of the top's sign-off (slack, clocks, electrical, IR, LVS, routing, DRC, levels, gate-level simulation) stands from the former floorplan (oqs-12) until a new run.
