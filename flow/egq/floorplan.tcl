@@ -84,12 +84,16 @@ set bank_x(3) [expr {$core_right - $bank_width}]
 set column_y [on_grid [expr {($height - 2 * $bank_height) / 2}] 0.048]
 set stack_y [on_grid [expr {($height - 2 * $link_height - 2 * $halo) / 2}] 0.048]
 
+# The high half stands one M4 pitch above the low half. Abutted, its
+# rd_out[0] pin lay 0.048 um above the low half's full-outline M4
+# obstruction, and every wire on it broke the 0.072 um spacing of that wide
+# shape (egq-19: four M4 violations, one a column).
 foreach bank {0 1 2 3} {
   set orient [expr {$bank % 2 ? "R0" : "MY"}]
   set x [on_grid $bank_x($bank) 0.054]
   place_macro -macro_name [$bank_macro($bank,lo) getName] -location [list $x $column_y] -orientation $orient
   place_macro -macro_name [$bank_macro($bank,hi) getName] \
-    -location [list $x [expr {$column_y + $bank_height}]] -orientation $orient
+    -location [list $x [expr {$column_y + $bank_height + 0.048}]] -orientation $orient
 }
 foreach {port side orient row} {0 west MY 1  1 west MY 0  2 east R0 1  3 east R0 0} {
   set y [expr {$stack_y + $row * ($link_height + 2 * $halo)}]
