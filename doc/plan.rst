@@ -821,7 +821,12 @@ window of that stage. CI runs it on the placed partition, which takes 50.6% on
 the flow of 599f451 (``make check-floorplan-egq``).
 
 Banks 0 and 2 are mirrored so that their pins face east, and banks 1 and 3 are
-placed as drawn with their pins facing west. Each bank is a column of two macros.
+placed as drawn with their pins facing west. Each bank is a column of two macros,
+the high half one M4 pitch (0.048 um) above the low half. The low half's M4
+obstruction covers its whole outline and, as a wide shape, wants 0.072 um of
+spacing, so with the halves abutted every wire on the high half's lowest pin
+(``rd_out[0]``, 0.048 um above the edge) broke M4 spacing (four violations in
+egq-14, egq-19 and egq-22, cause found in egq-23).
 The logic channels lie between banks 0 and 1 and between banks 2 and 3, so each
 pair of banks faces one channel, and the link RAMs and queue logic sit in the
 centre column. Broadcast, free-report, configuration, clock and reset pins are on

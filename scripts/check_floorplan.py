@@ -26,6 +26,7 @@ LEVELS = {
             (r"u_link[23]\b", "R0"),
         ],
         "columns": r"u_bank(\d)_(lo|hi)\b",
+        "column_gap": 0.048,
         "top_layer": "M6",
         "supply_layer": "M6",
         "chains": 2,
@@ -48,6 +49,7 @@ LEVELS = {
             (r"u_flow[23]\b", "R0"),
         ],
         "columns": None,
+        "column_gap": None,
         "top_layer": "M7",
         "supply_layer": "M9",
         "chains": 8,
@@ -242,8 +244,9 @@ def check_macros(block, settings, rule):
     for bank, halves in sorted(columns.items()):
         if set(halves) != {"lo", "hi"}:
             faults.append(f"bank {bank} lacks a half")
-        elif halves["lo"][0] != halves["hi"][0] or halves["lo"][3] != halves["hi"][1]:
-            faults.append(f"bank {bank} is not one column with its high half on top")
+        elif (halves["lo"][0] != halves["hi"][0]
+              or halves["hi"][1] - halves["lo"][3] != round(rule["column_gap"] * block.getDbUnitsPerMicron())):
+            faults.append(f"bank {bank} is not one column with its high half {rule['column_gap']} um above the low half")
     for inst in macros:
         transform = inst.getTransform()
         for mterm in inst.getMaster().getMTerms():
