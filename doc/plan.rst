@@ -744,6 +744,18 @@ south drops and the pads' links also keep the 0.16 um rule, which the global
 route must leave on them. Wire off those layers is then only the via stacks
 down to the cell pins and to the partitions' M5 clock pins.
 
+A wire of 0.16 um at 0.072 um spacing takes five M6 or M7 tracks. The global
+router's gcell of 0.57 um holds about nine, six after the layer adjustment, so
+it seats one wide wire in a gcell row and none in a row with an M6 strap pair,
+and the spine stands in such a row. The pads stand beside the spine, and up to
+39 wide nets overlap at one x at the centre of the die. Routed among all the
+other nets, the 125 wide nets of run oqs-19 found no room on about 5,300 gcell
+edges and the overflow never fell. The global route therefore routes the nets
+with the rule first and alone. Their guides on M6 and M7 are then kept free by
+obstructions five tracks wide while the other nets are routed, and that route
+must end without overflow. The obstructions are removed before the detailed
+route, which draws the wide nets at their rule inside their own guides.
+
 Resets
 ------
 
