@@ -30,3 +30,6 @@ oqs-17-new-floorplan,clock tree (spine of oqs-14; short partition view),-16.9,-2
 oqs-17-new-floorplan,global route (stopped in the second round; overflow left after 50 iterations),,,,,,
 oqs-18-routed-partition-views,placement,-204.4,-580.8,,,,167345
 oqs-18-routed-partition-views,clock tree (spine of oqs-15; routed partition views),-70.0,-196.2,14.9,,,167819
+oqs-19-wide-nets-first,global route (wide nets first; tree database of oqs-18),-809.0,-32572.0,-10.9,0,,167850
+oqs-19-wide-nets-first,detailed route (8 iterations),,,,,0,
+oqs-19-wide-nets-first,final (extracted),-824.2,-59692.2,-193.7,,,167850
