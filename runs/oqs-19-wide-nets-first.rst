@@ -182,6 +182,12 @@ no iteration cap, and the final stage with the rename described below::
    * - worst data slew, final stage
      -
      - 1,988.7 ps at ``wire92947/A``
+   * - across levels at SS (``make report-clock``)
+     - estimate at the tree stage: registers 600 to 669 ps
+     - insertion 1,124.4 ps, skew 471.1 ps; partition pins 424.8 to 471.5 ps, the top's registers 653.3 to 1,124.4 ps, the partitions' 697.9 to 802.1 ps
+   * - flat timing (``make report-flat-timing``)
+     -
+     - setup -829.4 ps at SS (993 endpoints, TNS -131.93 ns), hold -193.7 ps at FF (1,875 endpoints, TNS -83.06 ns)
    * - clock-trunk layers (``make report-trunk-oqs``)
      -
      - 11,314.9 um of trunk in 166 nets, 4,965 um of it off M6-M7 in 440 pieces beyond pin access
@@ -246,8 +252,10 @@ Not run or open
   spread over rows by the tree stage before the trunk can keep to its layers.
   The trunk-first route with the trunk held as special wiring through the
   detailed route (egq-18) was not taken up.
-- The pad links drawn narrow were not timed against their branches. No flat
-  clock report (``make report-clock``) or flat timing ran on this build.
+- The flat clock report puts the partition pins at 424.8 to 471.5 ps against
+  the 330 ps of the budget and the top's registers as late as 1,124.4 ps
+  (``u_arbiter.gr_port[1]``). How much of that is the pad links drawn narrow
+  on M4 and M2, and how much the extracted spine, was not broken down.
 - The tree stage was not run again, so the top's registers are aimed for the
   partition's tree of egq-19 as in oqs-18, and the hold buffers are those of
   oqs-18's repair.
