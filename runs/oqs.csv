@@ -33,3 +33,4 @@ oqs-18-routed-partition-views,clock tree (spine of oqs-15; routed partition view
 oqs-19-wide-nets-first,global route (wide nets first; tree database of oqs-18),-809.0,-32572.0,-10.9,0,,167850
 oqs-19-wide-nets-first,detailed route (8 iterations),,,,,0,
 oqs-19-wide-nets-first,final (extracted),-824.2,-59692.2,-193.7,,,167850
+oqs-20-signoff-routed-top,sign-off (no drc; database of oqs-19),-824.2,,-186.6,,,
