@@ -30,3 +30,8 @@ egq-21-eco,ECO repair (changed nets estimated; detailed route stopped),-114.8,-2
 egq-21-eco,ECO repair with repair_design after hold (changed nets estimated; detailed route stopped),-114.8,-25476,10.0,1061,,21143
 egq-23-eco-route,ECO repair (changed nets estimated),-112.5,-2491.1,10.0,,,20444
 egq-23-eco-route,ECO full route (stage; extracted),-143.1,-11065.8,-41.2,0,4,20444
+egq-24-pending-count-wide-first,tree stage,-30.7,-170.1,14.5,,,
+egq-24-pending-count-wide-first,global route (wide nets first),-69.4,-2296.5,-1.9,0,,20149
+egq-24-pending-count-wide-first,final (extracted),-91.3,-6935.7,-17.3,0,4,20149
+egq-25-column-gap,tree stage,-24.4,-110.9,14.1,,,
+egq-25-column-gap,global route (wide nets first),-80.0,-2565.8,-0.7,0,,
