@@ -87,7 +87,12 @@ project that has not run yet.
        847.3 ps, against 600 ps and 100 ps. The scripted tree on the new
        outline, routed, inserts 310.4 ps with 39.4 ps of skew (egq-19), and
        the top's scripted spine reaches the partition pins at 305.2 to
-       315.9 ps (oqs-14); both levels together are to run (R19)
+       315.9 ps (oqs-14); both levels together are to run (R19). Both
+       levels routed on the new floorplan (oqs-19, ``make report-clock``):
+       insertion 1,124.4 ps and skew 471.1 ps at SS, the partition pins at
+       424.8 to 471.5 ps, because 45 of the top's 125 wide clock nets were
+       drawn narrow on M4 and M2; the routed partition alone inserts 306.4 ps
+       with 67.8 ps of skew on the third tree (egq-24)
    * - R7
      - Two partition dequeue buses side by side (about 1,108 wires) needed 101%
        of the M4 and M6 tracks of the 30 um south strip, before power and pin
@@ -96,7 +101,7 @@ project that has not run yet.
      - OR chains of the partitions' valid-gated outputs (``u_egq0`` into
        ``u_egq1``, ``u_egq3`` into ``u_egq2``), so only one bus crosses any cut.
      - global-route congestion map of the top
-     - open. Global route of the routed-partition top (oqs-11): 3,611 of
+     - fixed. Global route of the routed-partition top (oqs-11): 3,611 of
        overflow after 15 extra iterations, about 350 of it in the south strip
        at the egress register in the centre and 1,522 in the north strip over
        the flow-table macros. Its detailed route, cut to two iterations, left
@@ -109,7 +114,10 @@ project that has not run yet.
        non-default rule taken off. In the flow, with the spine's 0.16 um rule
        kept on 17 nets, the route stage left overflow after 50 iterations and
        was stopped (oqs-17), so the top has no detailed route on the new
-       floorplan yet
+       floorplan yet. With the nets of the wide rule routed first and their room kept,
+       the global route ends without overflow and the detailed route without
+       violation after 8 iterations, and sign-off's routing and LVS checks
+       pass (oqs-19, oqs-20)
    * - R8
      - The latency count left out the wait for port and class arbitration, which
        the turn scheme made up to 15 cycles.
@@ -320,7 +328,11 @@ of the tree and the global route.
        tree-stage view, the pins lie at 333.4 to 335.7 ps and the means of the
        top's groups within 3.0 ps at SS, and the estimate across levels gives
        640.5 ps of insertion and 46.9 ps of skew (oqs-15). The group spread is
-       in the plan's budget table. No top on the new partition has been routed
+       in the plan's budget table. No top on the new partition has been routed before oqs-19. Routed on
+       egq-19's views, the top's registers land at 653.3 to 1,124.4 ps and the
+       partition pins at 424.8 to 471.5 ps (oqs-19), so the levels are no
+       longer matched once routed; the third tree, routed, inserts 306.4 ps
+       (egq-24) and 325.7 ps (egq-25) against 250 ps
    * - R20
      - At global route 58 clock input pins exceed 50 ps (worst 85.7 ps, egq-18),
        and the plan's wire model does not give that figure. With its M5 values
@@ -423,7 +435,8 @@ of the tree and the global route.
      - the supply pins of the placed partition, sign-off's IR-drop check of
        the routed top
      - 28 pins on each rail in the placed partition of 599f451. The drop of a
-       routed top is to run
+       routed top is to run. Sign-off's drop on the routed top is 1.26% on
+       VDD and 1.58% on VSS against 2% (oqs-20): passes
    * - R26
      - The clock edge of ``u_cell_gate`` is early. The gate hangs on the root
        wire, so its ``ICGx8DC`` (25 to 35 ps) and three ``BUFx16f`` levels lie

@@ -2,9 +2,9 @@
 
 Shamal-OQS is the output-queued switch core of a 16-port automotive Ethernet switch. It takes one 64-byte cell per cycle from the ingress buffer block, looks up its flow, admits it per packet against per-class limits and stores it once in each egress-queue partition that serves one of its destination ports. Each partition links its cells onto per-port class queues and serves them by deficit-weighted round robin, and the top sends one cell per cycle to the egress MAC block under per-port credits, with cells that find their port idle granted first. The partition `egq` is hardened once and placed four times in the top `oqs`, on ASAP7 at 859.375 MHz, with end-of-life aging derates at the slow corner.
 
-![Top oqs after placement (run oqs-17): cell density over the four partitions and the flow-table macros](doc/images/oqs_placed.png)
+![Top oqs routed (run oqs-19): the four partitions in a row, the strips north and south, and the flow-table macros at the north centre](doc/images/oqs_routed.png)
 
-The top after placement on its new floorplan (run oqs-17, drawn by the placement stage and reduced to 1,200 pixels with ImageMagick's `convert`): the four partitions in a row with 10 um channels, the flow-table macros against the north edge 60 um either side of the centre, admission and lookup between them, and the egress register in the south strip. No routed top exists on this floorplan yet. The routed partition (run egq-19) is in `doc/images/egq_routed.png`, and the placed partition of the former outline (egq-11) in `doc/images/egq_placed.png`.
+The top routed on its new floorplan (run oqs-19, drawn by the final stage): the four partitions in a row with 10 um channels, the flow-table macros against the north edge 60 um either side of the centre, admission and lookup between them, and the egress register in the south strip. The routed partition of egq-19 is in `doc/images/egq_routed.png`, the placed top of oqs-17 in `doc/images/oqs_placed.png` and the placed partition of the former outline (egq-11) in `doc/images/egq_placed.png`.
 
 The specification is in `doc/interface.rst` (ports, registers and behaviour) and `doc/plan.rst` (pipeline, units, floorplan, clocking and budgets), the notes for chip integration in `doc/integration.rst`, and the design review in `doc/design_review.rst`. The class count `NUM_CLASSES` is 4 (run sizing-01).
 
@@ -16,6 +16,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 |---|---|---|
 | aeb1f8d | every partition assertion waits for a first reset (`reset_seen`, which synthesis drops) | oqs-12: the top's gate-level runs stopped at the first edge on `one_class_enqueued`, because the partitions' reset pipeline starts at random values |
 | a6699b7 | lead grants: the grant after a cell admitted into a port with nothing else pending sends that cell; the partition keeps its own copy of the pending counts, and no port changes | design review R18: an express cell lost its grant to a later cell of another class (26 cycles in the model) |
+| f21cadd | the partition's pending count per port forms its up and down values ahead of the grant, which only selects | egq-22: synthesis had merged the two adders into one whose operand waited for the grant ports, the partition's worst setup path (-85.4 ps at SS); rtl-02 |
 
 ## Targets and results
 
