@@ -12,13 +12,13 @@ derived in *Shamal-OQS design plan*. These notes give what chip integration need
 on top of them.
 
 The core is not signed off. Figures below that come from the current routed
-databases name their run and are not final, because the floorplan, the clock trees
-and the power grid are being redone.
+databases name their run and are not final, because the clock trees of both
+levels and the partition's timing are still being closed.
 
 Ports and budgets
 -----------------
 
-The die is 1,102 x 224.24 um (oqs-11). The ingress bus is centred on the north
+The die is 1,102 x 257.2 um (oqs-13, routed in oqs-19). The ingress bus is centred on the north
 edge, the egress bus on the south edge, and clocks, resets, AHB-Lite and scan are on
 the west edge.
 
@@ -91,9 +91,9 @@ the core's pin, wire and setup included. The budgets are timed with a
 Because the budgets count from the core's registers, the chip's clock tree must
 bring the neighbours' port registers to the mean arrival at the core's registers.
 The core's insertion delay from ``core_clk`` to its registers is budgeted at
-580 ps at SS with derates (limit 600 ps). The routed top of run oqs-11 reaches
-the partitions' pins at about 451 ps and its own flops at up to 1,982 ps, which
-is far from that budget and will change.
+580 ps at SS with derates (limit 600 ps). The routed top of run oqs-19 reaches
+the partitions' pins at 424.8 to 471.5 ps and its own registers at 653.3 to
+1,124.4 ps, which is far from that budget and will change.
 
 Clocks and resets
 -----------------
@@ -175,10 +175,11 @@ Power
 -----
 
 The core has one supply, VDD and VSS at 0.70 V typical (0.63 V at SS). It takes
-them on M9: 51 VDD and 51 VSS shapes, each 1.6 um wide over the full height of
-the outline, alternating on a 21.6 um pitch (VSS from x = 4.28 um, VDD from
-x = 7.48 um). M8 and M9 form the top's mesh and carry only power, and M7 straps
-take the supply down to the partitions' M6 pins.
+them on M9: 52 VDD and 52 VSS shapes, each 1.6 um wide over the full height of
+the outline, in pairs 1.0 um apart either side of lines on a 21.077 um pitch
+(274 / 13 um) that take in the partitions' centre lines (*Shamal-OQS design
+plan*, power grid). M8 and M9 form the top's mesh and carry only power, and M7
+straps take the supply down to the partitions' M6 pins.
 
 The drop limit of 3% per rail is shared between the levels, because the
 partition's drop adds to the top's:
@@ -192,12 +193,12 @@ partition's drop adds to the top's:
      - run
    * - ``egq``, from its M6 pins
      - 1.0%
-     - 0.457% and 0.408%
-     - egq-16
+     - 0.57% and 0.60%
+     - egq-25
    * - ``oqs``, from its M9 shapes
      - 2.0%
-     - 4.97% and 4.76%
-     - oqs-12
+     - 1.26% and 1.58%
+     - oqs-20
 
 The analysis takes an ideal supply at each M9 shape, so the chip must feed each
 shape from its bump array, and drop above the M9 shapes is outside the core's 3%.
@@ -354,36 +355,32 @@ sign-off pending list.
    * - miss
      - level
      - run
-   * - setup and hold at SS and FF, in the partition and across the levels
+   * - setup and hold: the partition -101.8 ps at SS and -19.7 ps at FF, the
+       top -824.2 ps at SS and -186.6 ps at FF
      - both
-     - egq-16, oqs-12
-   * - clock insertion delay and skew, and port skew at the port registers
+     - egq-25, oqs-20
+   * - clock insertion delay and skew across the levels (1,124.4 ps and
+       471.1 ps), the partition's tree over its 250 ps, port skew and clock slew
+       at the top
      - both
-     - egq-14, egq-16, oqs-11, oqs-12
-   * - transition limit on data pins (4,128 in the partition, 7,827 in the top)
+     - egq-25, oqs-19, oqs-20
+   * - transition limit on data pins (3,052 in the partition, 7,714 in the top)
      - both
-     - egq-16, oqs-12
-   * - clock-trunk wire off its layers (482 um and 516 um beyond pin access)
+     - egq-25, oqs-20
+   * - clock-trunk wire off its layers (292 pieces in the partition, 4,965 um at
+       the top)
      - both
-     - egq-14, oqs-11
-   * - static IR drop of the top over its 2.0% share
+     - egq-25, oqs-19
+   * - scan ports without a budget in the top's functional mode
      - top
-     - oqs-12
-   * - global-route overflow, detailed-route violations, DRC markers and LVS
-       shorts of the top, and four M4 spacing violations in the partition
-     - both
-     - egq-14, oqs-11, oqs-12
-   * - unknown queue count bits after reset in the four-state simulation of the
-       partition's netlists
-     - partition
-     - egq-14
-   * - gate-level simulation of the top, crossing and structure lists, and
-       equivalence with the partitions' scan inputs
+     - oqs-20
+   * - DRC, gate-level simulation and the RTL comparison of the routed top, not
+       yet run
      - top
-     - oqs-12
-   * - ``scan_out[1]`` of the partition without a port buffer
-     - partition
-     - egq-16
-   * - partition utilization 57.2% against 52%
-     - partition
-     - egq-14
+     - oqs-20
+   * - the top's aspect ratio, 4.28:1 against about 5:1
+     - top
+     - oqs-13
+   * - the views' earliest clock-to-output, not modelled
+     - partition views
+     - handoff-03
