@@ -5,18 +5,18 @@ egq,bench_express_latency_cycles,10
 egq,bench_ingress_cells_per_kcycle,1000
 egq,bench_window_end_ns,7818
 egq,bench_window_start_ns,3162
-egq,cell_area_um2,6248.74
+egq,cell_area_um2,6167.84
 egq,core_area_um2,39017.5
 egq,die_area_um2,39916.8
 egq,excepted_endpoints,0
 egq,exceptions,4
-egq,hold_slack_ns,0.000613
+egq,hold_slack_ns,-0.019734
 egq,period_ns,1.16364
-egq,power_mw,93.9081
-egq,setup_slack_ns,-0.085409
-egq,synth_cells,28769
+egq,power_mw,93.8293
+egq,setup_slack_ns,-0.101827
+egq,synth_cells,28680
 egq,timed_endpoints,26594
-egq,wire_length_um,580117
+egq,wire_length_um,595459
 oqs,bench_egress_cells_per_kcycle,1000
 oqs,bench_empty_queue_latency_cycles,8
 oqs,bench_express_latency_cycles,8

@@ -20,45 +20,45 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
 ## Targets and results
 
-Figures name the run in `runs/` that made them and the commit of the RTL or flow that the run used. The design is not signed off, and no release has been made. The partition was rebuilt on its new outline, with its tree built by script, and routed (egq-19, flow and RTL of f41880e with 11bb2ae); its sign-off run (egq-22) passes 24 checks and stays open on routing (four M4 violations), slack (setup -85.4 ps at SS) and slew. The top has a new floorplan, grid and spine (oqs-13 strips and grid, oqs-14 and oqs-15 spine) and is built to placement and its tree (oqs-17); no routed top exists on the new floorplan, so the top's figures from oqs-11 and oqs-12 below describe the former floorplan. Every miss stands in `signoff/pending`.
+Figures name the run in `runs/` that made them and the commit of the RTL or flow that the run used. The design is not signed off, and no release has been made. The partition was rebuilt on the pending count of f21cadd (rtl-02), with the third tree, its wide trunk routed first and a gap in each bank column (egq-25, flow of f0dc5c1): it routes without violation, and its sign-off passes 24 checks, with DRC, LVS, IR drop (0.57% and 0.60%), gate-level simulation, equivalence, the RTL comparison, crossings, clocks and the function checks among them, and stays open on slack and slew (egq-25). The top is routed on its new floorplan for the first time (oqs-19, flow of d30365b, on the views of egq-19): no overflow and no router violation, and its sign-off (oqs-20, without drc, gate-level simulation, RTL comparison and the function checks) passes routing, LVS and IR drop and stays open on slack, clocks, electrical, sdc and levels. Across the routed levels the clock inserts 1,124.4 ps, because 45 of the top's 125 wide clock nets were drawn narrow on M4 and M2. Every miss stands in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| ingress throughput | at least 995 cells per 1,000 cycles | 1,000 | bench `test=workload`; sign-off egq-22 |
-| egress throughput | at least 995 cells per 1,000 cycles | 1,000 | bench `test=workload`; sign-off egq-22 |
+| ingress throughput | at least 995 cells per 1,000 cycles | 1,000 | bench `test=workload`; sign-off egq-25 |
+| egress throughput | at least 995 cells per 1,000 cycles | 1,000 | bench `test=workload`; sign-off egq-25 |
 | empty-queue latency | at most 12 cycles | 8 through an idle core, 12 with four cells granted ahead, 10 for an express cell with 15 ports backlogged and a later cell of another class for its port | bench `test=workload`, `test=latency`, RTL a6699b7, bench 9eb4cbc (bench-01) |
-| bench runs (12), both levels | all pass | 12 of 12, with the lead-grant and express-latency checks of every run | `signoff run --only design,bench,mutants,coverage`, RTL f542b3d, bench 9eb4cbc (bench-01); egq-22 |
-| line and branch coverage | 90% each | 100% and 100% at both levels | bench-01; egq-22 |
+| bench runs (12), both levels | all pass | 12 of 12, with the lead-grant and express-latency checks of every run | `signoff run --only design,bench,mutants,coverage`, RTL f542b3d, bench 9eb4cbc (bench-01); RTL f21cadd (rtl-02); egq-25; CI at 5bd25b9 |
+| line and branch coverage | 90% each | 100% and 100% at both levels | bench-01; egq-25 |
 | mutants, `oqs` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors change `packet_class` of a source with no open packet | RTL f542b3d, bench 9eb4cbc (bench-01) |
-| mutants, `egq` | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench-01; egq-22 |
-| gate-level runs | all pass | partition routed: 24 of 24 items (egq-22); top: 12 of 12 on the synthesized netlists (rtl-01), no routed top of this RTL | egq-22, rtl-01 |
-| core clock, `egq` routed | setup and hold met at every corner | setup -85.4 ps at SS (87 of 12,758 endpoints, the grant ports into the scheduler's pending registers), +82.5 ps at TT, +140.3 ps at FF; hold +26.0 ps at SS, +0.6 ps at FF (egq-14: -817.7 and -112.5 ps) | sign-off egq-22 on egq-19 |
-| core clock, `oqs` | setup and hold met | new floorplan: placed WNS -134.7 ps, TNS -0.48 ns; after the tree and its repair -16.9 ps and hold +14.8 ps with 3,849 hold buffers, on a tree-stage view of the partition whose latency was too short (oqs-17). Former floorplan, routed: setup -843.7 ps at SS, hold -423.9 ps (oqs-12) | oqs-17, oqs-12 |
-| partition detailed route | no violation | 4 M4 spacing violations at the bank columns, 26 minutes on 12 threads (82 in egq-14) | egq-19 |
-| top global route | no overflow | new floorplan: no overflow at the default iteration count on a scratch copy with every non-default rule taken off (oqs-13); in the flow, with the spine's 0.16 um rule on 17 nets, overflow was left after 50 extra iterations and the run was stopped (oqs-17). Former floorplan: 3,611 after 15 extra iterations (oqs-11) | oqs-13, oqs-11 |
-| top detailed route | no violation | not run on the new floorplan; former: 2,949 after two iterations (oqs-11) | oqs-11 |
-| DRC, LVS, antennas | clean | partition: DRC passes (0 violations, SRAMs as black boxes), LVS passes by tracing metal to the cells' pins (the kit has no LVS deck), no antenna rules for the kit; top (former floorplan): 255 LVS shorts and 408 DRC markers from a cut detailed route | egq-22, oqs-12 |
-| static IR drop | 1.0% in `egq`, 2.0% in `oqs` | partition 0.520% (3.64 mV) with ideal supplies on its 28 M6 pin shapes a rail; top: new grid estimated at 0.79% on VDD and 0.81% on VSS on the placed top with OpenROAD's analysis (oqs-13, not sign-off's check); former grid 4.97% (oqs-12) | egq-22, oqs-13, oqs-12 |
-| power | | partition 93.9 mW at TT on `test=workload`; top 423.6 mW with the partitions (former floorplan) | egq-22, oqs-12 |
-| die area | `egq` 38,000 to 40,500 um2, `oqs` 225,000 to 305,000 um2 | `egq` 39,917 um2 (264 x 151.2 um), goal passes; `oqs` 283,434 um2 (1,102 x 257.2 um) | egq-22, oqs-13 |
-| partition utilization | 52% (routed window 50 to 54%) | 51.8% routed, 51% placed | egq-19 (`make check-floorplan-egq`, `make report-vt-egq`) |
+| mutants, `egq` | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench-01; egq-25 |
+| gate-level runs | all pass | partition routed: 24 of 24 items (egq-25, egq-24); top: 12 of 12 on the synthesized netlists (rtl-01), not run on the routed top (oqs-20) | egq-25, egq-24, rtl-01 |
+| core clock, `egq` routed | setup and hold met at every corner | setup -101.8 ps at SS (244 of 12,758 endpoints, scheduler deficits and queue head lengths into the read metadata), hold -19.7 ps at FF on 232 scan links into the link FIFOs (egq-25); the grant ports no longer fail (rtl-02); egq-19: setup -85.4 ps, hold +0.6 ps (egq-22) | sign-off egq-25, f0dc5c1 |
+| core clock, `oqs` | setup and hold met | routed on the new floorplan: setup -824.2 ps at SS (645 of 9,713 endpoints, the arbiter's grant into `u_egq1`), hold -186.6 ps at FF (1,290 endpoints), with the top's registers clocked up to 1,124.4 ps | sign-off oqs-20 on oqs-19, d30365b |
+| partition detailed route | no violation | none after 29 iterations, 36 minutes on 8 threads, with the gap in each bank column (egq-25); 4 M4 spacing violations before it (egq-19, egq-24) | egq-25, f0dc5c1 |
+| top global route | no overflow | none: the 125 nets of the spine's wide rule are routed first and their room on M6 and M7 kept, then the other nets end without overflow after 30 of 50 extra iterations (oqs-19); with all nets at once about 5,300 gcell edges lacked room for a wide wire (oqs-17, oqs-18) | oqs-19, c8ea953 |
+| top detailed route | no violation | none after 8 iterations, 64 minutes on 8 threads | oqs-19, d30365b |
+| DRC, LVS, antennas | clean | partition: DRC passes (0 violations on 87 of 432 windows, SRAMs as black boxes), LVS passes by tracing metal to the cells' pins (the kit has no LVS deck), no antenna rules for the kit (egq-25); top: LVS passes (oqs-20), DRC not run on the routed top | egq-25, oqs-20 |
+| static IR drop | 1.0% in `egq`, 2.0% in `oqs` | partition 0.57% on VDD and 0.60% on VSS (4.23 mV) (egq-25; 0.520% in egq-22); top 1.26% (8.85 mV) on VDD and 1.58% (11.0 mV) on VSS with ideal supplies on the 52 M9 pin shapes of each net (oqs-20) | egq-25, oqs-20 |
+| power | | partition 93.8 mW at TT on `test=workload` (egq-25); top 423.6 mW with the partitions on the former floorplan (oqs-12), not measured on the routed top | egq-25, oqs-12 |
+| die area | `egq` 38,000 to 40,500 um2, `oqs` 225,000 to 305,000 um2 | `egq` 39,917 um2 (264 x 151.2 um), goal passes; `oqs` 283,434 um2 (1,102 x 257.2 um) | egq-25, oqs-13 |
+| partition utilization | 52% (routed window 50 to 54%, placed 48 to 52%) | 52% routed (20,140 um2), 50.6% placed | egq-25 (`make check-floorplan-egq`, CI at 5bd25b9) |
 | partition cells | about 24,000 | 28,781 at synthesis (lead grants, registers kept out of memories) | egq-19 |
 | top's own cells | about 16,000 | 42,516 placed, most of them bus repeaters, and 12,330 taps | oqs-17 |
 | SLVT share | at most 25% at each level | 0% in the routed partition; 0% in the placed top (oqs-17); 0.9% in the routed top of oqs-11 | egq-19, oqs-17 |
-| core-clock insertion delay | at most 600 ps across levels (plan: 250 ps in the partition) | routed partition alone 310.4 ps (egq-19; 801.7 ps in egq-14); third tree 261.3 ps at global route (egq-20, scratch); across levels, estimate at the top's tree stage 640.5 ps (oqs-15); on the routed partition's views the top's registers land at 600 to 669 ps (oqs-18); no routed top on the new partition | `make report-clock FLAT_LEVEL=egq`, egq-19 |
-| core-clock skew | at most 100 ps (plan: 40 ps in the partition) | routed partition alone 39.4 ps with the SRAM clock pins (egq-19; 387.7 ps in egq-14), port skew 20.5 ps (egq-22); across levels, estimate 46.9 ps at the top's tree stage (oqs-15) | egq-19, egq-22, oqs-15 |
-| maximum transition | 80 ps data, 50 ps clock | partition: 2,763 data pins over at SS, worst 302.4 ps on a bus repeater; clock slew 30.3 ps | egq-22 |
+| core-clock insertion delay | at most 600 ps across levels (plan: 250 ps in the partition) | across both routed levels 1,124.4 ps, the partition pins at 424.8 to 471.5 ps and the top's registers at 653.3 to 1,124.4 ps (oqs-19); routed partition alone 325.7 ps (egq-25), 306.4 ps (egq-24), 310.4 ps (egq-19) | `make report-clock`, oqs-19, egq-25 |
+| core-clock skew | at most 100 ps (plan: 40 ps in the partition) | across both routed levels 471.1 ps (oqs-19); routed partition alone 69.4 ps with the SRAM clock pins (egq-25), 39.4 ps (egq-19); partition port skew passes sign-off (egq-25), top port skew 282.8 ps against 58.2 ps (oqs-20) | oqs-19, oqs-20, egq-25 |
+| maximum transition | 80 ps data, 50 ps clock | partition: 3,052 data pins over at SS, worst 349.8 ps on a bus repeater (egq-25); top: 7,714, worst 1.989 ns on the repeater chain across `u_egq1`, and clock slew 377.5 ps at TT on `u_arbiter.gr_port[1]` (oqs-20) | egq-25, oqs-20 |
 | scan shift through every chain | all chains shift | routed partition: 2 chains, 5,218 flops, pass (egq-19); top: 8 chains, 24,283 flops, pass on the routed top of oqs-11 | `make check-scan-shift-egq check-scan-shift-oqs` |
 | four-state simulation after reset | no control output unknown | passes with the routed partition of egq-19 inside the synthesized top, and on both synthesized levels (four-state-01); no routed top of this flow | `make check-four-state`, egq-19 |
-| clock trunk layers | M5-M6 in `egq`, M6-M7 in `oqs` | routed partition: 6,549.4 um of trunk, 147.8 um off M5-M6 beyond pin access in 113 pieces (482 um in egq-14); routed top of oqs-11: 516 um off M6-M7 | `make report-trunk-egq`, egq-19 |
-| flat timing across levels | setup and hold met | routed partition alone: setup -84.3 ps at SS, hold +0.6 ps at FF (egq-19); both routed levels: not run on the new floorplan (oqs-11: setup -1,120.9 ps, hold -360.6 ps) | `make report-flat-timing`, egq-19 |
-| floorplan checks | all rules pass | partition routed: all eight rules pass, 51.8% (egq-19); top placed on the new floorplan: seven of eight pass, the aspect rule fails at 4.28:1 against about 5:1 (oqs-17) | `make check-floorplan-egq check-floorplan-oqs` |
+| clock trunk layers | M5-M6 in `egq`, M6-M7 in `oqs` | partition: 292 pieces off M5-M6 over 541 trunk nets, 866.3 um of 6,803.2 um on M2 to M4 of which 301.9 um pin access (egq-25; 147.8 um beyond pin access in egq-19); top: 4,965 um of 11,314.9 um off M6-M7, whole pad links on M4 and M2 (oqs-19) | `make report-trunk-egq report-trunk-oqs`, egq-25, oqs-19 |
+| flat timing across levels | setup and hold met | both routed levels: setup -829.4 ps at SS (993 endpoints), hold -193.7 ps at FF (1,875 endpoints) (oqs-19); routed partition alone: setup -91.3 ps, hold -15.4 ps (egq-24) | `make report-flat-timing`, oqs-19, egq-24 |
+| floorplan checks | all rules pass | partition placed: all eight rules pass, with the macro rule asking for the column gap (egq-25, CI at 5bd25b9); top: seven of eight pass, the aspect rule fails at 4.28:1 against about 5:1 (oqs-17) | `make check-floorplan-egq check-floorplan-oqs` |
 
 ## Test
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 4e5758a with an empty HOME passed all nine steps in about 21 minutes, on a machine loaded with the flow runs (the placement alone took 18). Later commits change documents, run records, the pending list, the clock-wire settings of the stages after placement, which CI does not run, and the floorplan self-test, whose CI step passes on a placed partition at 6183b35.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 5bd25b9 with an empty HOME passed all nine steps in about 22 minutes, on a machine loaded with the flow runs (the placement alone took 17). Later commits change documents, run records and the pending list.
 
 ## Build
 
@@ -95,18 +95,24 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 - Constraints of both levels in `func` and `shift`, with the aging derate, the transition limits and the port budgets; every stage after the clock tree reads them with the tree's mean clock arrival as the port reference, as sign-off does (11bb2ae).
 - The partition's outline sized on the routed design at 52% (264 x 151.2 um), routed at 51.8% inside its window, inside the die-area goal (egq-19, egq-22).
 - The partition's clock tree built by script, with no delay chain: 310.4 ps insertion and 39.4 ps skew routed (egq-19), port skew and clock slew passing sign-off (egq-22).
-- The partition's sign-off run passes DRC, LVS, IR drop (0.520%), power, gate-level simulation, equivalence, RTL comparison, crossings, clocks and the function checks (egq-22).
+- The partition's sign-off run passes DRC, LVS, IR drop (0.57% and 0.60%), power, gate-level simulation, equivalence, RTL comparison, crossings, clocks and the function checks, and its routing check fails only on the stale pending row of the four M4 violations, now removed (egq-25).
 - The top's structure, crossing, equivalence and RTL comparison checks pass on the databases of oqs-12 (oqs-16), with every constant output, unread input and clock crossing listed with its reason and scheme.
 - The four-state simulation passes with the routed partition inside the synthesized top, since synthesis keeps register arrays out of yosys memories (four-state-01, egq-19).
 - The partition's abstract carries derated setup and hold values, within 0.01 ps of the derated flat partition on every input of egq-19 (handoff-02, handoff-03); the hand-off views and stand-alone SDC build with `make handoff` and reproduce sign-off's worst slacks (handoff-01).
 
+- The top routed on its new floorplan: the nets of the spine's wide rule are routed first and their room kept, so the global route ends without overflow and the detailed route without violation; sign-off's routing, LVS and IR-drop checks pass on it (oqs-19, oqs-20). The partition's global route takes its wide trunk the same way (egq-24).
+- The partition routes without violation, with a 0.048 um gap in each bank column for the high half's lowest SRAM pin (egq-25).
+- The grant ports no longer limit the partition's setup: synthesis had merged the pending count's two adders into one behind the grant (rtl-02, egq-24).
+- `make check-views` compares the partition's slow and fast views with the routed partition on every pin (handoff-03), and the across-level clock estimate scripts are committed (`make report-clock-estimate`, `make report-clock-depth`).
+
 ## Open
 
-- The partition misses setup by 85.4 ps at SS on the grant ports into the scheduler's pending registers, has 2,763 data pins over the slew limit on bus repeaters, and keeps four M4 violations at its bank columns (egq-22). The ECO round repairs on the extracted database and its full route of the partition now converges, but sign-off then reads setup -143.2 ps at SS, hold -35.8 ps at FF and 2,003 slew pins, so the final stage keeps the detailed route's database (egq-23). The M4 violations need a 0.048 um step between the two macros of each bank column, because the upper macro's `rd_out[0]` pin lies inside the lower macro's wide-metal keep-out.
-- The partition's tree inserts 310.4 ps routed against the plan's 250 ps (R19). A third tree with a wide trunk rule reaches 261.3 ps at global route but keeps 23 clock pins over 50 ps (egq-20, scratch) and is in the flow from this commit, not yet routed.
-- The trunk keeps 147.8 um off M5-M6 in the routed partition (egq-19); the route stages do not hold the trunk's layers. Routing the trunk first and holding it as special wiring worked on a trial (egq-18) but is not in the flow.
-- The top has not been routed on its new floorplan. Its global route had no overflow on a scratch copy with every non-default rule taken off (oqs-13), but in the flow, with the spine's wide rule, it kept overflow after 50 iterations and was stopped (oqs-17); that run also took a tree-stage view of the partition whose latency was too short, which the abstract stage now fixes. The spine estimate across levels is 640.5 ps of insertion against 600 ps (oqs-15). Every figure of the top's sign-off (slack, clocks, electrical, IR, LVS, routing, DRC, levels, gate-level simulation) stands from the former floorplan (oqs-12) until a new run.
+- The top's routed clock is late and wide: across the levels 1,124.4 ps of insertion and 471.1 ps of skew (oqs-19), port skew 282.8 ps and clock slew 377.5 ps (oqs-20). The pass of the wide nets left 45 of the top's 125 wide clock nets with guides below M6, and the detailed router drew those pad links narrow on M4 and M2, where the tree stage had counted on wide wire (4,965 um of trunk off M6-M7). The pads need to be spread over different rows in the tree stage, or the trunk held as special wiring through the detailed route.
+- The top misses setup by 824.2 ps at SS and hold by 186.6 ps at FF, has 7,714 data pins over the slew limit (worst 1.989 ns on the repeater chain across `u_egq1`), and its scan ports read [0, 0] ns budgets in func mode (oqs-20). DRC, gate-level simulation, the RTL comparison and the function group were not run on the routed top, and no run of the partition's own has judged the GDS that the top merges (levels).
+- The partition misses setup by 101.8 ps at SS and hold by 19.7 ps at FF on scan links, and has 3,052 data pins over the slew limit (egq-25). The third tree's routed skew is 69.4 ps against 33.4 ps at its global route, and its insertion 325.7 ps against the plan's 250 ps (R19). The slew misses are repeaters spaced for straight nets that the global route takes round the SRAM banks; repair on global-route parasitics made no visible progress in 13 minutes, and the ECO round's full route ends worse than the route it starts from (egq-23), so the final stage keeps the detailed route's database.
+- The trunk keeps 292 pieces off M5-M6 in the partition (egq-25): routing the wide trunk first does not hold its layers at the gates and leaf buffers.
 - The top is 4.28:1 against "about 5:1" (R23): partitions 292.2 um wide would give 5.02:1 but lengthen the spine by about 100 um against the insertion budget.
 - The views' earliest clock-to-output is not modelled (one Liberty arc carries the latest), so hold on paths from the partitions' outputs reads 9 to 25 ps optimistic at the top, and the latest reads up to 4.7 ps early on outputs with long pin wires (`make check-views` on egq-19's views, handoff-03); flat timing covers both.
+- The top of oqs-19 was built on egq-19's views; no top has been built on the views of egq-24 or egq-25.
 - No run tests a core reset shorter than one `hclk` cycle.
 - Release 1.0 has not been made: it waits for sign-off runs of both levels on one clean build.
