@@ -4,7 +4,7 @@ Shamal-OQS is the output-queued switch core of a 16-port automotive Ethernet swi
 
 ![Top oqs routed (run oqs-19): the four partitions in a row, the strips north and south, and the flow-table macros at the north centre](doc/images/oqs_routed.png)
 
-The top routed on its new floorplan (run oqs-19, drawn by the final stage): the four partitions in a row with 10 um channels, the flow-table macros against the north edge 60 um either side of the centre, admission and lookup between them, and the egress register in the south strip. The routed partition of egq-19 is in `doc/images/egq_routed.png`, the placed top of oqs-17 in `doc/images/oqs_placed.png` and the placed partition of the former outline (egq-11) in `doc/images/egq_placed.png`.
+The top routed on its new floorplan (run oqs-19, drawn by the final stage): the four partitions in a row with 10 um channels, the flow-table macros against the north edge 60 um either side of the centre, admission and lookup between them, and the egress register in the south strip. The routed partition of egq-25 is in `doc/images/egq_routed.png`, the placed top of oqs-17 in `doc/images/oqs_placed.png` and the placed partition of the former outline (egq-11) in `doc/images/egq_placed.png`.
 
 The specification is in `doc/interface.rst` (ports, registers and behaviour) and `doc/plan.rst` (pipeline, units, floorplan, clocking and budgets), the notes for chip integration in `doc/integration.rst`, and the design review in `doc/design_review.rst`. The class count `NUM_CLASSES` is 4 (run sizing-01).
 
@@ -74,7 +74,7 @@ It runs the function checks of both levels with mutants and coverage (`signoff r
     make handoff          # GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode for each level, in build/handoff
     make signoff          # both levels to GDS, the sign-off command and the project's own checks
 
-Each stage writes a database under `build/` and is redone when the content of its inputs changes. Run records are in `runs/`, one table for each level (`runs/egq.csv`, `runs/oqs.csv`), the sign-off figures in `runs/signoff.csv`, and a short record of each run that decided something.
+Each stage writes a database under `build/` and is redone when the content of its inputs changes. Run records are in `runs/`, one table for each level (`runs/egq.csv`, `runs/oqs.csv`), the sign-off figures in `runs/signoff.csv`, a short record of each run that decided something, and the worst setup paths of the latest sign-off runs of each level (`runs/egq-25-worst-setup.txt`, `runs/oqs-20-worst-setup.txt`).
 
 The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utilization with a window for the placed and one for the routed partition, the top's aspect ratio, keep-outs, pin sides, macro orientation, layers, chains, scan enable), `make check-scan-shift-egq check-scan-shift-oqs`, `make check-four-state`, `make report-trunk` (clock-trunk layers of both levels, written to `build/reports`), `make report-vt-egq report-vt-oqs` (SLVT share and utilization), `make report-clock` (flat skew and insertion delay), `make report-flat-timing` and `make check-views` (the partition's slow and fast views against the routed partition). Each has a self-test that feeds it a bad input (`make check-floorplan-selftest check-selftest-sims report-selftest`). The floorplan self-test (with a placed partition lifted to 53% for the stage windows), the simulation, trunk-layer and Vt self-tests were seen to fail their bad inputs; the aspect rule was seen to fail on the top's own 4.28:1 outline (oqs-17). The view check's self-test shifts one setup value and one clock-to-output arc of the slow view and saw both fail (handoff-03), and the check itself fails on egq-19's views at their earliest and latest clock-to-output, a listed miss. The clock and flat-timing self-tests feed only missing files; both scripts were seen to fail on the routed partition of egq-14, whose insertion, skew, setup and hold were over their limits.
 
