@@ -38,6 +38,9 @@ of its bad inputs and nothing else.
    * - insertion and skew (``make report-clock``)
      - 306.4 ps, 67.8 ps
      - 325.7 ps, 69.4 ps (registers 256.3 to 325.7 ps, SRAMs 255.2 to 269.2 ps)
+   * - utilization and SLVT share (``make report-vt-egq``)
+     - 
+     - 51.6% of the core, no SLVT cell
    * - trunk (``make report-trunk-egq``)
      - 306 violations over 525 nets
      - 292 violations over 541 nets, 6,803.2 um of trunk wire, 866.3 um of it on M2 to M4 (301.9 um pin access)

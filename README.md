@@ -41,10 +41,10 @@ Figures name the run in `runs/` that made them and the commit of the RTL or flow
 | static IR drop | 1.0% in `egq`, 2.0% in `oqs` | partition 0.57% on VDD and 0.60% on VSS (4.23 mV) (egq-25; 0.520% in egq-22); top 1.26% (8.85 mV) on VDD and 1.58% (11.0 mV) on VSS with ideal supplies on the 52 M9 pin shapes of each net (oqs-20) | egq-25, oqs-20 |
 | power | | partition 93.8 mW at TT on `test=workload` (egq-25); top 423.6 mW with the partitions on the former floorplan (oqs-12), not measured on the routed top | egq-25, oqs-12 |
 | die area | `egq` 38,000 to 40,500 um2, `oqs` 225,000 to 305,000 um2 | `egq` 39,917 um2 (264 x 151.2 um), goal passes; `oqs` 283,434 um2 (1,102 x 257.2 um) | egq-25, oqs-13 |
-| partition utilization | 52% (routed window 50 to 54%, placed 48 to 52%) | 52% routed (20,140 um2), 50.6% placed | egq-25 (`make check-floorplan-egq`, CI at 5bd25b9) |
+| partition utilization | 52% (routed window 50 to 54%, placed 48 to 52%) | 51.6% routed, 50.6% placed | egq-25 (`make report-vt-egq`, `make check-floorplan-egq`; CI at 5bd25b9) |
 | partition cells | about 24,000 | 28,781 at synthesis (lead grants, registers kept out of memories) | egq-19 |
 | top's own cells | about 16,000 | 42,516 placed, most of them bus repeaters, and 12,330 taps | oqs-17 |
-| SLVT share | at most 25% at each level | 0% in the routed partition; 0% in the placed top (oqs-17); 0.9% in the routed top of oqs-11 | egq-19, oqs-17 |
+| SLVT share | at most 25% at each level | 0% in the routed partition (egq-25), 0.7% in the routed top (oqs-19) | `make report-vt-egq report-vt-oqs`, egq-25, oqs-19 |
 | core-clock insertion delay | at most 600 ps across levels (plan: 250 ps in the partition) | across both routed levels 1,124.4 ps, the partition pins at 424.8 to 471.5 ps and the top's registers at 653.3 to 1,124.4 ps (oqs-19); routed partition alone 325.7 ps (egq-25), 306.4 ps (egq-24), 310.4 ps (egq-19) | `make report-clock`, oqs-19, egq-25 |
 | core-clock skew | at most 100 ps (plan: 40 ps in the partition) | across both routed levels 471.1 ps (oqs-19); routed partition alone 69.4 ps with the SRAM clock pins (egq-25), 39.4 ps (egq-19); partition port skew passes sign-off (egq-25), top port skew 282.8 ps against 58.2 ps (oqs-20) | oqs-19, oqs-20, egq-25 |
 | maximum transition | 80 ps data, 50 ps clock | partition: 3,052 data pins over at SS, worst 349.8 ps on a bus repeater (egq-25); top: 7,714, worst 1.989 ns on the repeater chain across `u_egq1`, and clock slew 377.5 ps at TT on `u_arbiter.gr_port[1]` (oqs-20) | egq-25, oqs-20 |
