@@ -260,3 +260,22 @@ Not run or open
   partition's tree of egq-19 as in oqs-18, and the hold buffers are those of
   oqs-18's repair.
 - Sign-off of this database is in oqs-20.
+
+Project checks on the routed levels
+-----------------------------------
+
+Run afterwards on this database, with egq-19's netlist for the partitions
+whose views the top was built on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-four-state`` (both routed netlists)
+     - passes: 498 core cycles and 232 ``hclk`` cycles checked after reset,
+       6 cells in, 9 out
+   * - ``make report-vt-oqs``
+     - SLVT share 0.7%, utilization 59.9% of the core with the partitions
+   * - ``make check-scan-shift-oqs``
+     - passes: 8 chains, 24,527 scan flops, 5,282 shift cycles (311 s)

@@ -48,8 +48,8 @@ Figures name the run in `runs/` that made them and the commit of the RTL or flow
 | core-clock insertion delay | at most 600 ps across levels (plan: 250 ps in the partition) | across both routed levels 1,124.4 ps, the partition pins at 424.8 to 471.5 ps and the top's registers at 653.3 to 1,124.4 ps (oqs-19); routed partition alone 325.7 ps (egq-25), 306.4 ps (egq-24), 310.4 ps (egq-19) | `make report-clock`, oqs-19, egq-25 |
 | core-clock skew | at most 100 ps (plan: 40 ps in the partition) | across both routed levels 471.1 ps (oqs-19); routed partition alone 69.4 ps with the SRAM clock pins (egq-25), 39.4 ps (egq-19); partition port skew passes sign-off (egq-25), top port skew 282.8 ps against 58.2 ps (oqs-20) | oqs-19, oqs-20, egq-25 |
 | maximum transition | 80 ps data, 50 ps clock | partition: 3,052 data pins over at SS, worst 349.8 ps on a bus repeater (egq-25); top: 7,714, worst 1.989 ns on the repeater chain across `u_egq1`, and clock slew 377.5 ps at TT on `u_arbiter.gr_port[1]` (oqs-20) | egq-25, oqs-20 |
-| scan shift through every chain | all chains shift | routed partition: 2 chains, 5,218 flops, pass (egq-19); top: 8 chains, 24,283 flops, pass on the routed top of oqs-11 | `make check-scan-shift-egq check-scan-shift-oqs` |
-| four-state simulation after reset | no control output unknown | passes with the routed partition of egq-19 inside the synthesized top, and on both synthesized levels (four-state-01); no routed top of this flow | `make check-four-state`, egq-19 |
+| scan shift through every chain | all chains shift | routed partition: 2 chains, 5,218 flops, pass (egq-25); routed top: 8 chains, 24,527 flops, pass (oqs-19) | `make check-scan-shift-egq check-scan-shift-oqs` |
+| four-state simulation after reset | no control output unknown | passes on both routed levels (the top of oqs-19 with egq-19's partition netlist), and on both synthesized levels (four-state-01) | `make check-four-state`, oqs-19 |
 | clock trunk layers | M5-M6 in `egq`, M6-M7 in `oqs` | partition: 292 pieces off M5-M6 over 541 trunk nets, 866.3 um of 6,803.2 um on M2 to M4 of which 301.9 um pin access (egq-25; 147.8 um beyond pin access in egq-19); top: 4,965 um of 11,314.9 um off M6-M7, whole pad links on M4 and M2 (oqs-19) | `make report-trunk-egq report-trunk-oqs`, egq-25, oqs-19 |
 | flat timing across levels | setup and hold met | both routed levels: setup -829.4 ps at SS (993 endpoints), hold -193.7 ps at FF (1,875 endpoints) (oqs-19); routed partition alone: setup -91.3 ps, hold -15.4 ps (egq-24) | `make report-flat-timing`, oqs-19, egq-24 |
 | floorplan checks | all rules pass | partition placed: all eight rules pass, with the macro rule asking for the column gap (egq-25, CI at 5bd25b9); top: seven of eight pass, the aspect rule fails at 4.28:1 against about 5:1 (oqs-17) | `make check-floorplan-egq check-floorplan-oqs` |
