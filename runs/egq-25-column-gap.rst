@@ -41,6 +41,9 @@ of its bad inputs and nothing else.
    * - utilization and SLVT share (``make report-vt-egq``)
      - 
      - 51.6% of the core, no SLVT cell
+   * - scan shift (``make check-scan-shift-egq``)
+     - 
+     - passes, 2 chains, 5,218 flops
    * - trunk (``make report-trunk-egq``)
      - 306 violations over 525 nets
      - 292 violations over 541 nets, 6,803.2 um of trunk wire, 866.3 um of it on M2 to M4 (301.9 um pin access)
