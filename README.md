@@ -20,7 +20,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
 ## Targets and results
 
-Figures name the run in `runs/` that made them and the commit of the RTL or flow that the run used. The design is not signed off, and no release has been made. The partition was rebuilt on the pending count of f21cadd (rtl-02), with the third tree, its wide trunk routed first and a gap in each bank column (egq-25, flow of f0dc5c1): it routes without violation, and its sign-off passes 24 checks, with DRC, LVS, IR drop (0.57% and 0.60%), gate-level simulation, equivalence, the RTL comparison, crossings, clocks and the function checks among them, and stays open on slack and slew (egq-25). The top is routed on its new floorplan for the first time (oqs-19, flow of d30365b, on the views of egq-19): no overflow and no router violation, and its sign-off (oqs-20, without drc, gate-level simulation, RTL comparison and the function checks) passes routing, LVS and IR drop and stays open on slack, clocks, electrical, sdc and levels. Across the routed levels the clock inserts 1,124.4 ps, because 45 of the top's 125 wide clock nets were drawn narrow on M4 and M2. Every miss stands in `signoff/pending`.
+Figures name the run in `runs/` that made them and the commit of the RTL or flow that the run used. The design is not signed off, and no release has been made. The partition was rebuilt on the pending count of f21cadd (rtl-02), with the third tree, its wide trunk routed first and a gap in each bank column (egq-25, flow of f0dc5c1): it routes without violation, and its sign-off passes 24 checks, with DRC, LVS, IR drop (0.57% and 0.60%), gate-level simulation, equivalence, the RTL comparison, crossings, clocks and the function checks among them, and stays open on slack and slew (egq-25). The top is routed on its new floorplan for the first time (oqs-19, flow of d30365b, on the views of egq-19): no overflow and no router violation, and its sign-off (oqs-20, without drc, gate-level simulation, RTL comparison and the function checks) passes routing, LVS and IR drop and stays open on slack, clocks, electrical, sdc and levels. Across the routed levels the clock inserts 1,124.4 ps; 45 of the top's 125 wide clock nets were drawn narrow on M4 and M2, and how much of the delay that explains is not yet measured. Every miss stands in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -99,7 +99,6 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 - The top's structure, crossing, equivalence and RTL comparison checks pass on the databases of oqs-12 (oqs-16), with every constant output, unread input and clock crossing listed with its reason and scheme.
 - The four-state simulation passes with the routed partition inside the synthesized top, since synthesis keeps register arrays out of yosys memories (four-state-01, egq-19).
 - The partition's abstract carries derated setup and hold values, within 0.01 ps of the derated flat partition on every input of egq-19 (handoff-02, handoff-03); the hand-off views and stand-alone SDC build with `make handoff` and reproduce sign-off's worst slacks (handoff-01).
-
 - The top routed on its new floorplan: the nets of the spine's wide rule are routed first and their room kept, so the global route ends without overflow and the detailed route without violation; sign-off's routing, LVS and IR-drop checks pass on it (oqs-19, oqs-20). The partition's global route takes its wide trunk the same way (egq-24).
 - The partition routes without violation, with a 0.048 um gap in each bank column for the high half's lowest SRAM pin (egq-25).
 - The grant ports no longer limit the partition's setup: synthesis had merged the pending count's two adders into one behind the grant (rtl-02, egq-24).
