@@ -140,3 +140,25 @@ both sides, as the views are written, so the error of a scalar check value
 under a real driver's slew is not measured. The abstract was written with the
 abstract stage as it stood before 4b2f4b7, whose routed branch is the same. The
 top's own models (``flow/common/handoff_views.tcl``) have no such check yet.
+
+On egq-25's views
+-----------------
+
+``make check-views EGQ_BUILD=<egq-25's build>`` on the partition of egq-25
+fails in the same way, with larger gaps on its longer output wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - SS
+     - FF
+   * - setup and hold (1,112 values each)
+     - all within 0.01 ps
+     - all within 0.01 ps
+   * - latest clock-to-output (1,078 values)
+     - -4.71 to +1.53 ps, 20 beyond 2 ps
+     - -8.96 to -0.39 ps, 69 beyond 2 ps
+   * - earliest clock-to-output
+     - +21.37 to +30.95 ps, every output
+     - +10.85 to +21.38 ps, every output
