@@ -111,7 +111,7 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 - The partition misses setup by 101.8 ps at SS and hold by 19.7 ps at FF on scan links, and has 3,052 data pins over the slew limit (egq-25). The third tree's routed skew is 69.4 ps against 33.4 ps at its global route, and its insertion 325.7 ps against the plan's 250 ps (R19). The slew misses are repeaters spaced for straight nets that the global route takes round the SRAM banks; repair on global-route parasitics made no visible progress in 13 minutes, and the ECO round's full route ends worse than the route it starts from (egq-23), so the final stage keeps the detailed route's database.
 - The trunk keeps 292 pieces off M5-M6 in the partition (egq-25): routing the wide trunk first does not hold its layers at the gates and leaf buffers.
 - The top is 4.28:1 against "about 5:1" (R23): partitions 292.2 um wide would give 5.02:1 but lengthen the spine by about 100 um against the insertion budget.
-- The views' earliest clock-to-output is not modelled (one Liberty arc carries the latest), so hold on paths from the partitions' outputs reads 9 to 25 ps optimistic at the top, and the latest reads up to 4.7 ps early on outputs with long pin wires (`make check-views` on egq-19's views, handoff-03); flat timing covers both.
+- The views' earliest clock-to-output is not modelled (one Liberty arc carries the latest), so hold on paths from the partitions' outputs reads 11 to 31 ps optimistic at the top, and the latest reads up to 4.7 ps early at SS and 9.0 ps at FF on outputs with long pin wires (`make check-views` on egq-25's views; 9 to 25 ps and 4.7 ps on egq-19's, handoff-03); flat timing covers both.
 - The top of oqs-19 was built on egq-19's views; no top has been built on the views of egq-24 or egq-25.
 - No run tests a core reset shorter than one `hclk` cycle.
 - Release 1.0 has not been made: it waits for sign-off runs of both levels on one clean build.
