@@ -71,7 +71,8 @@ write_db $results/5_3_eco_placed.odb
 # of the rest did not converge (egq-21). Every wire is destroyed, the clock's
 # too, and the partition is routed again from a fresh global route. Clock
 # nets that kept their wires under new guides failed the router's
-# connectivity check after its first iteration (DRT-0206, egq-23).
+# connectivity check after its first iteration (DRT-0206, egq-23). The
+# touched nets are still counted, for the log line that the records quote.
 eco_touched_nets $snapshot
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
