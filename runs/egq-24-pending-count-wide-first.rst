@@ -57,6 +57,13 @@ its spacing, and routes the rest::
      - 4 (M4 at the bank columns)
      - 4, the same
 
+A scratch probe before this run tried slew repair on global-route parasitics in
+the route stage (``repair_design`` after ``estimate_parasitics -global_routing``,
+on a copy of egq-19's tree database, four threads). Each repaired net sent the
+global router back over its whole grid for the changed nets, and after 13
+minutes the repair had printed no progress line beyond its first, so the probe
+was stopped and the stage left as it was.
+
 The grant ports no longer lead the setup misses: no path from ``gr_port`` or
 ``gr_valid`` is among the failing endpoints' worst. The other families are worse
 than egq-19's, and the routed skew of this tree, 67.8 ps against 33.4 ps at its

@@ -33,5 +33,8 @@ egq-23-eco-route,ECO full route (stage; extracted),-143.1,-11065.8,-41.2,0,4,204
 egq-24-pending-count-wide-first,tree stage,-30.7,-170.1,14.5,,,
 egq-24-pending-count-wide-first,global route (wide nets first),-69.4,-2296.5,-1.9,0,,20149
 egq-24-pending-count-wide-first,final (extracted),-91.3,-6935.7,-17.3,0,4,20149
+egq-24-pending-count-wide-first,sign-off,-91.3,,-15.4,,4,20149
 egq-25-column-gap,tree stage,-24.4,-110.9,14.1,,,
 egq-25-column-gap,global route (wide nets first),-80.0,-2565.8,-0.7,0,,
+egq-25-column-gap,final (extracted),-101.8,-7284.5,-23.3,0,0,20140
+egq-25-column-gap,sign-off,-101.8,,-19.7,,0,20140
