@@ -44,3 +44,6 @@ egq-27-route-adjustments,final (v1; extracted),-126.1,-6682.3,-20.0,,0,20140
 egq-28-trunk-estimate,tree stage (trunk at extracted resistance; placement of egq-25),-44.4,-491.2,13.8,,,20397
 egq-28-trunk-estimate,global route,-74.4,-1705.0,-10.7,0,,20404
 egq-28-trunk-estimate,final (extracted),-114.1,-5315.4,-17.8,,0,20404
+egq-29-slew-margin,placement (probe: slew repair at 45% margin; M5 0.05 and M6 0 adjustments),-18.6,-53.0,,,,20657
+egq-29-slew-margin,tree stage,-44.7,-989.8,9.9,,,21472
+egq-29-slew-margin,global route (stopped at extra iteration 30),,,,,,
