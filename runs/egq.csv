@@ -47,3 +47,4 @@ egq-28-trunk-estimate,final (extracted),-114.1,-5315.4,-17.8,,0,20404
 egq-29-slew-margin,placement (probe: slew repair at 45% margin; M5 0.05 and M6 0 adjustments),-18.6,-53.0,,,,20657
 egq-29-slew-margin,tree stage,-44.7,-989.8,9.9,,,21472
 egq-29-slew-margin,global route (stopped at extra iteration 30),,,,,,
+egq-30-trunk-first,global route (probe: whole trunk first on M5-M6; 4_cts of the release run),,,,stopped (GRT-0228),,
