@@ -19,11 +19,14 @@ once::
     [INFO FLW-0940] 541 nets with a non-default rule routed first
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (282, 31) usage=900 limit=800
 
-The gcell lies near x = 228 um, y = 25 um, in the south-east, where port 3's
-link FIFO gates stand together. With M6 the only horizontal layer of the pass
-and a share of it under the straps, the gates' outputs there find too little
-room, and the router counts a net without room many times over, as in release-01
-at the top. The trunk of the partition cannot be held to M5-M6 by this pass
-alone; the gates need spreading, or their output links need the leaf level's
-layers by a definition that the requirements do not give. Not run: any route or
+The gcell (0.57 um square) lies at x = 160.7 um, y = 17.7 um. The pass's
+congestion report shows M6 with no horizontal capacity along that gcell row
+from x = 87.8 to 198.4 um (``capacity:0``), where a supply strap covers it, and
+the ``entry_clk`` links of port 1's link FIFO and gate outputs such as
+``clkgate0_0_2_out`` need to run along the row. With M6 the only horizontal
+layer of the pass, they find no room, and the router counts a net without room
+300 times over, as in release-01 at the top. The trunk of the partition cannot
+be held to M5-M6 by this pass alone: the gates and leaf buffers of such links
+would have to stand off the strap rows, or the links would need the lower
+layers. Not run: any route or
 report after the first pass.
