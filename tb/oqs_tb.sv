@@ -7,6 +7,7 @@ module oqs_tb;
   localparam int SETTLE      = 8;    // cycles after a write's response in which its effect may still lag
   localparam int BUS_WAITS   = 400;
   localparam int JUNK_BASE   = 32'h00F0_0000;
+  localparam real HCLK_NS    = 2.5;
 
   // an entry is last counted by the admission registered one edge before its last copy reaches the MAC
   localparam int FREE_LAG    = 1;
@@ -143,7 +144,7 @@ module oqs_tb;
   // odd phase, so that hclk edges drift across core_clk
   initial begin
     #0.37;
-    forever #1.25 hclk = ~hclk;
+    forever #(HCLK_NS / 2.0) hclk = ~hclk;
   end
 
   // failure and randomness
@@ -1008,6 +1009,7 @@ module oqs_tb;
   int          bus_waits [64];
   int          bus_start [64];
   int          bus_end   [64];
+  real         bus_start_ns [64];
   int          bus_expect [64];
   logic [31:0] bus_expected [64];
 
@@ -1029,6 +1031,7 @@ module oqs_tb;
     bus_resp[index] = RESP_ABANDONED;
     bus_waits[index] = 0;
     bus_start[index] = -1;
+    bus_start_ns[index] = 0.0;
     bus_end[index] = -1;
     bus_expect[index] = EXPECT_ANY;
     bus_expected[index] = '0;
@@ -1165,6 +1168,7 @@ module oqs_tb;
         if (next < bus_count) begin
           active = next;
           bus_start[next] = cyc;
+          bus_start_ns[next] = $realtime;
           note_start(next);
           next++;
         end
@@ -3295,6 +3299,142 @@ module oqs_tb;
     wait_core_ready();
   endtask
 
+  // hclk edges from a fall of core_rst_n to an address phase, the first edge after the fall being 1
+  function automatic int edges_after(input real fall_ns, input real at_ns);
+    if (at_ns <= fall_ns)
+      return 0;
+    return int'($floor((at_ns - fall_ns) / HCLK_NS)) + 1;
+  endfunction
+
+  int short_zero_edge = 0;
+
+  // transfers around a short core reset, judged by the hclk edge of their address phase
+  function automatic void short_reset_judge(input real fall_ns, input int clear_end);
+    for (int index = 0; index < bus_count; index++) begin
+      int edge_count, address;
+      string name;
+      edge_count = edges_after(fall_ns, bus_start_ns[index]);
+      address = bus_addr[index];
+      name = bus_write[index] ? "write" : "read";
+      if (bus_start[index] < 0 || bus_resp[index] == RESP_ABANDONED)
+        fail($sformatf("%s of %h around a short core reset got no response", name, address));
+      else if (address == ADDR_STATUS) begin
+        if (bus_resp[index] != RESP_OKAY)
+          fail($sformatf("STATUS read at hclk edge %0d after core_rst_n fell ended with ERROR", edge_count));
+        else if (edge_count <= 2 && bus_rdata[index] !== 32'h1)
+          fail($sformatf("STATUS.CORE_READY read 0 at hclk edge %0d after core_rst_n fell, before the fall could pass two hclk stages",
+                         edge_count));
+        else if (edge_count >= 4 && bus_start[index] < clear_end && bus_rdata[index] !== 32'h0) begin
+          if (short_zero_edge > 0)
+            fail($sformatf("STATUS.CORE_READY read 1 again at hclk edge %0d after a short core reset fell, after reading 0 at edge %0d, %0d cycles before the flow-table clear could end",
+                           edge_count, short_zero_edge, clear_end - bus_start[index]));
+          else
+            fail($sformatf("STATUS.CORE_READY still read 1 at hclk edge %0d after a short core reset fell", edge_count));
+        end else if (bus_rdata[index] === 32'h0 && short_zero_edge == 0)
+          short_zero_edge = edge_count;
+      end else if (!reg_is_core_side(address)) begin
+        if (bus_resp[index] != RESP_OKAY || bus_rdata[index] !== shadow_value(address))
+          fail($sformatf("read of %h during a short core reset gave %h, expected OKAY with %h", address, bus_rdata[index],
+                         shadow_value(address)));
+      end else if (edge_count >= 1 && bus_start[index] < clear_end && bus_resp[index] != RESP_ERROR)
+        fail($sformatf("core-side %s of %h at hclk edge %0d after a short core reset fell ended with OKAY, %0d cycles before the flow-table clear could end",
+                       name, address, edge_count, clear_end - bus_start[index]));
+    end
+  endfunction
+
+  // A core reset a quarter of an hclk cycle long, in mid-traffic, falling offset_ns after an hclk edge or,
+  // across one, offset_ns before it. With accesses the first hclk edge after the release takes a core-side
+  // write, and without them STATUS is read at every edge.
+  task automatic short_core_reset(input bit across_edge, input real offset_ns, input bit accesses);
+    real fall_ns, width_ns;
+    int clear_end;
+    string place;
+    width_ns = HCLK_NS / 4.0;
+    reg_write(ADDR_THRESH + 8, 32'h0033_0044);
+    reg_write(ADDR_QUANTUM + 4, 32'h123);
+    reg_write(ADDR_CREDIT + 20, 32'h7);
+    core_reset_traffic();
+    wait_cycles(200);
+
+    // transfers across the pulse
+    bus_clear();
+    void'(bus_add(1'b0, ADDR_STATUS));
+    void'(bus_add(1'b0, ADDR_ID));
+    void'(bus_add(1'b0, ADDR_STATUS));
+    void'(bus_add(1'b0, ADDR_PARAM));
+    if (accesses) begin
+      if (across_edge)
+        void'(bus_add(1'b0, ADDR_STATUS));
+      void'(bus_add(1'b1, ADDR_THRESH + 8, 32'h0055_0066));
+      void'(bus_add(1'b0, ADDR_FLOW + 4 * unicast_flow(4, 0)));
+      void'(bus_add(1'b0, ADDR_ID));
+      void'(bus_add(1'b1, ADDR_QUANTUM + 4, 32'h321));
+      void'(bus_add(1'b0, ADDR_CNT_IN));
+    end
+    while (bus_count < 32)
+      void'(bus_add(1'b0, ADDR_STATUS));
+    short_zero_edge = 0;
+    @(negedge hclk);
+    fork
+      bus_run(1'b1);
+      begin
+        // the fourth address phase is sampled three and a half hclk cycles from here
+        #(3.5 * HCLK_NS + (across_edge ? HCLK_NS - offset_ns : offset_ns));
+        core_reset_fall();
+        fall_ns = $realtime;
+        #(width_ns);
+        core_rst_n = 1'b1;
+        release_cycle = cyc;
+
+        // the reset may take 4 cycles to act, and the bench keeps its own view of it that long
+        while (cyc < fall_cycle + 4)
+          @(negedge core_clk);
+        phase = PHASE_CLEAR;
+      end
+    join
+    clear_end = release_cycle + 256;
+    short_reset_judge(fall_ns, clear_end);
+
+    // a cell for the first slot after the reset
+    sources_off();
+    for (int source = 0; source < source_count; source++) begin
+      source_queue[source].delete();
+      source_probe[source].delete();
+    end
+    push_cell(0, port_tag(unicast_flow(4, 0), 12, 1'b1, 1'b1));
+
+    // accesses during the flow-table clear
+    while (cyc < clear_end - 24) begin
+      bus_clear();
+      void'(bus_add(1'b0, ADDR_STATUS));
+      void'(bus_add(1'b0, ADDR_THRESH + 8));
+      void'(bus_add(1'b0, ADDR_ID));
+      void'(bus_add(1'b1, ADDR_CREDIT + 20, 32'h5));
+      bus_run();
+      short_reset_judge(fall_ns, clear_end);
+    end
+
+    // a core-side access in the first hclk cycle after ing_ready rises, and the reset values
+    do
+      @(negedge hclk);
+    while (ing_ready !== 1'b1);
+    bus_clear();
+    bus_queue(1'b0, ADDR_THRESH + 8, '0, EXPECT_VALUE, 32'h0100_0100);
+    bus_queue(1'b0, ADDR_STATUS, '0, EXPECT_VALUE, 32'h1);
+    bus_queue(1'b0, ADDR_QUANTUM + 4, '0, EXPECT_VALUE, 32'h40);
+    bus_queue(1'b0, ADDR_CREDIT + 20, '0, EXPECT_VALUE, credit_reset());
+    bus_queue(1'b0, ADDR_FLOW + 4 * unicast_flow(4, 0), '0, EXPECT_VALUE, 32'h0);
+    bus_run(1'b1);
+    wait_cycles(4);
+    if (count_in < 1 || cell_cycle[epoch_first_cell] != epoch_start_cycle || cell_source[epoch_first_cell] != 0)
+      fail("the cell offered in the first cycle after a short core reset was not taken");
+    drain();
+    check_counters();
+    place = across_edge ? "falling before an hclk edge" : "falling after an hclk edge";
+    $display("core reset of %0.0f ps %s by %0.0f ps: first STATUS read of 0 at hclk edge %0d", width_ns * 1000.0, place,
+             offset_ns * 1000.0, short_zero_edge);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     int index;
@@ -3400,6 +3540,16 @@ module oqs_tb;
       status_at_fall(0.001 + 0.002 * edges);
       waiting_access_at_fall(edges, 0.003);
     end
+
+    // resets shorter than one hclk cycle
+    mac_normal();
+    reset_credit_noise = 1'b1;
+    for (int variant = 0; variant < 8; variant++) begin
+      real offset_ns;
+      offset_ns = (variant % 2) ? 0.05 + 0.17 * (variant / 2) : 0.15 + 0.45 * (variant / 2);
+      short_core_reset(variant % 2, offset_ns, (variant / 2) % 2);
+    end
+    reset_credit_noise = 1'b0;
 
     // full check after the last reset
     mac_normal();
