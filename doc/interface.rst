@@ -518,7 +518,10 @@ reads it. ``STATUS.CORE_READY`` and the ERROR response therefore follow a fall o
 ``core_rst_n`` after two to three ``hclk`` edges. A core-side access that starts in
 that window waits, and then ends with the two-cycle ERROR response. The flow-table
 clear keeps the level low for far longer than three ``hclk`` cycles after every core
-reset. The ``hclk`` domain keeps working during a core reset.
+reset. A pulse of any width, even one shorter than an ``hclk`` cycle that falls and
+rises between two ``hclk`` edges, is a full core reset, and the level stays low from
+its fall until the clear has ended. The ``hclk`` domain keeps working during a core
+reset.
 
 ``hresetn`` resets the ``hclk`` domain alone: the AHB-Lite slave returns to idle
 with ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = OKAY, and traffic goes on. A
