@@ -28,7 +28,7 @@ Figures name the run in `runs/` that made them and the commit of the RTL or flow
 | ingress throughput | at least 995 cells per 1,000 cycles | 1,000 | bench `test=workload`; sign-off egq-25 |
 | egress throughput | at least 995 cells per 1,000 cycles | 1,000 | bench `test=workload`; sign-off egq-25 |
 | empty-queue latency | at most 12 cycles | 8 through an idle core, 12 with four cells granted ahead, 10 for an express cell with 15 ports backlogged and a later cell of another class for its port | bench `test=workload`, `test=latency`, RTL a6699b7, bench 9eb4cbc (bench-01) |
-| bench runs (12), both levels | all pass | 12 of 12, with the lead-grant and express-latency checks of every run | `signoff run --only design,bench,mutants,coverage`, RTL f542b3d, bench 9eb4cbc (bench-01); RTL f21cadd (rtl-02); egq-25; CI at 5bd25b9 |
+| bench runs (12), both levels | all pass | 11 of 12: `test=core_reset` fails on a core reset shorter than one `hclk` cycle, so coverage and mutants are not judged (bench-02, RTL 5991d76); 12 of 12 before it, with the lead-grant and express-latency checks of every run | `signoff run --only design,bench,mutants,coverage`, RTL f542b3d, bench 9eb4cbc (bench-01); RTL f21cadd (rtl-02); egq-25; CI at 5bd25b9 |
 | line and branch coverage | 90% each | 100% and 100% at both levels | bench-01; egq-25 |
 | mutants, `oqs` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors change `packet_class` of a source with no open packet | RTL f542b3d, bench 9eb4cbc (bench-01) |
 | mutants, `egq` | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench-01; egq-25 |
@@ -91,7 +91,7 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 - Interface specification, plan with its derived sizes and budgets, integration notes, and the review tables with covering runs for R1 to R5, R8 to R10, R13 to R18, and R24 and R27 of the review of the changed plan.
 - Reference model with its self-test, and the cases `dwrr`, `latency`, `mixed` and `guard` generated from it.
 - RTL of both levels at full size, with all 52 SRAMs behind wrappers, frozen at 5675eeb, with the changes since listed above.
-- Self-checking testbench of twelve runs, passing on both levels, with 100% line and branch coverage and the mutant bars met, and checks in every run that a lead grant sends its lead cell and that every express cell meets the latency bound (bench-01).
+- Self-checking testbench of twelve runs, passing on both levels, with 100% line and branch coverage and the mutant bars met, and checks in every run that a lead grant sends its lead cell and that every express cell meets the latency bound (bench-01). Since bench-02 `test=core_reset` also applies core resets shorter than one `hclk` cycle, which the RTL fails (see Open).
 - The second review's cases, among them express grants in age order and lead grants that send a cell ahead of later cells of other classes (R18).
 - Constraints of both levels in `func` and `shift`, with the aging derate, the transition limits and the port budgets; every stage after the clock tree reads them with the tree's mean clock arrival as the port reference, as sign-off does (11bb2ae).
 - The partition's outline sized on the routed design at 52% (264 x 151.2 um), routed at 51.8% inside its window, inside the die-area goal (egq-19, egq-22).
@@ -120,4 +120,4 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 - The trunk keeps 292 pieces off M5-M6 in the partition (egq-25), and 102 violations at the top, 358.2 um beyond pin access (oqs-26).
 - The top is 4.28:1 against "about 5:1" (R23): partitions 292.2 um wide would give 5.02:1 but lengthen the spine by about 100 um against the insertion budget.
 - The views' earliest clock-to-output is not modelled (one Liberty arc carries the latest), so hold on paths from the partitions' outputs reads 11 to 31 ps optimistic at the top, and the latest reads up to 4.7 ps early at SS and 9.0 ps at FF on outputs with long pin wires (`make check-views` on egq-25's views; 9 to 25 ps and 4.7 ps on egq-19's, handoff-03); flat timing covers both.
-- No run tests a core reset shorter than one `hclk` cycle.
+- A core reset shorter than one `hclk` cycle releases the core-ready level's synchronizer before the core's synchronous reset has cleared `table_ready`, so `STATUS.CORE_READY` reads 1 again for one `hclk` cycle during the flow-table clear, and `test=core_reset` fails at both levels (bench-02). A scratch copy that also holds the level low through the core's reset pipeline passes every run, with 100% coverage and 28 of 30 and 19 of 20 mutants caught, but puts a gate in front of the synchronizer.
