@@ -60,6 +60,7 @@ module oqs
 
   // ingress and lookup
   logic                        table_ready;
+  logic                        ready_level;
   logic                        status_ready;
   logic                        ingress_enable;
   logic                        lookup_enable;
@@ -165,6 +166,17 @@ module oqs
   assign reset_regs_n        = reset_copy_n[11];
   assign reset_counter_n     = reset_copy_n[12];
   assign reset_config_n      = reset_copy_n[13];
+
+  // core-ready level
+  // The reset pipeline holds this flop low until the lookup's reset has cleared
+  // table_ready, because a core reset shorter than a cycle would otherwise pass the
+  // old value to hclk. core_rst_n clears it at once, so it is left out of scan.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      ready_level <= 1'b0;
+    else
+      ready_level <= table_ready & reset_sync_n & reset_lookup_n;
+  end
 
   // ingress
   oqs_ingress u_ingress (
@@ -436,7 +448,7 @@ module oqs
     .held_wdata        (held_wdata),
     .acknowledge       (acknowledge),
     .read_data         (read_data),
-    .table_ready       (table_ready),
+    .ready_level       (ready_level),
     .status_ready      (status_ready)
   );
 

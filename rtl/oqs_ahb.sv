@@ -22,7 +22,7 @@ module oqs_ahb
   output logic [31:0] held_wdata,
   input  logic        acknowledge,
   input  logic [31:0] read_data,
-  input  logic        table_ready,
+  input  logic        ready_level,
   output logic        status_ready
 );
 
@@ -55,7 +55,7 @@ module oqs_ahb
   sync_cell_clear u_ready_sync (
     .clk     (hclk),
     .clear_n (core_rst_n),
-    .d       (table_ready),
+    .d       (ready_level),
     .q       (ready_cleared)
   );
 

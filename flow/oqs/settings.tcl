@@ -33,8 +33,10 @@ set oqs_ram_pin_gap 10.0
 set oqs_bus_pin_tracks 3
 
 # scan
-# Every flop is scanned but the synchronizers' stages.
-set oqs_scan_skip {(^|\.)u_\w+_sync\.}
+# Every flop is scanned but the synchronizers' stages and ready_level, the
+# source of the core-ready level, which core_rst_n clears at once and which
+# has no scan twin.
+set oqs_scan_skip {(^|\.)u_\w+_sync\.|^ready_level\$}
 set oqs_scan_band 10.0
 set oqs_scan_enable_tile 20.0
 set oqs_lockup DLLx1_ASAP7_75t_R
