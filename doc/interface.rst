@@ -509,7 +509,7 @@ fall, and from then until ``ing_ready`` rises again ``ing_ready``, ``ing_xoff`` 
 yet sent are lost, and are not counted. ``egr_valid`` may still be high in the first
 4 cycles after the fall. After the release the core clears all 1,024 flow-table
 entries (256 cycles) and raises the core-ready level. ``ing_ready`` rises once
-the level has reached the ``hclk`` logic (about 15 more cycles), so that a
+the level has reached the ``hclk`` logic (about 16 more cycles), so that a
 core-side access made when the first cell is accepted is answered OKAY.
 
 The core-ready level is cleared at once by ``core_rst_n``, and passes two further

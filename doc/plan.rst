@@ -226,8 +226,8 @@ Top units
        low), so the chains OR plainly and ``dq_valid`` only selects the port
    * - registers
      - AHB-Lite slave on ``hclk``, the four-phase crossing to ``core_clk``, the
-       core-ready synchronizer, and the ``cfg_*`` pipeline that carries
-       quanta east to the partitions
+       core-ready level's source flip-flop and synchronizer, and the ``cfg_*``
+       pipeline that carries quanta east to the partitions
    * - reset
      - ``core_rst_n`` synchronizer at the west end and its distribution registers
 
@@ -799,22 +799,43 @@ Resets
 ``core_rst_n`` is asynchronous at the pin. It passes through ``sync_cell_clear`` at
 the west end, which is cleared at once and released through two stages, and is
 then carried by register stages to the units of the top and to the partitions.
-Every flip-flop outside the synchronizers resets synchronously, because no ASAP7
-scan flip-flop has an asynchronous reset. At most two register stages lie
-between the synchronizer and any flip-flop that it resets, so the reset acts at
-the third edge after the fall, within the four cycles allowed.
+Every flip-flop outside the synchronizers and the source of the core-ready level
+resets synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+At most two register stages lie between the synchronizer and any flip-flop that
+it resets, so the reset acts at the third edge after the fall, within the four
+cycles allowed.
 
 The ``hclk`` domain uses ``hresetn`` directly as a synchronous reset, because AHB
-releases it synchronously, so the first transfer after its release is taken. The
-core-ready level is cleared at once by ``core_rst_n`` and set through two ``hclk``
-stages when the core has left reset and cleared the flow table. The cleared level
-can fall at any moment of an ``hclk`` cycle, so it passes two more ``hclk`` stages
-that the core reset does not clear, and every ``hclk`` user (bus state machine,
-request, ``STATUS.CORE_READY``) reads only their output. Without them a fall just
-before an ``hclk`` edge could reach some of these flip-flops and not others. The
-level then falls in the ``hclk`` domain two to three edges after ``core_rst_n``,
-and the flow-table clear of 256 cycles keeps it low for far longer than that after
-every core reset. The level that the ``hclk`` logic reads also returns to
+releases it synchronously, so the first transfer after its release is taken.
+
+The core-ready level starts at one ``core_clk`` flip-flop at the top,
+``ready_level``, which ``core_rst_n`` clears at once and which otherwise loads
+``table_ready`` AND ``reset_sync_n`` AND ``reset_lookup_n``. Its output goes
+straight into a two-stage ``hclk`` synchronizer that ``core_rst_n`` also clears at
+once, so the level is set only through those two stages when the core has left
+reset and cleared the flow table. The lookup's synchronous reset clears
+``table_ready`` only at the third ``core_clk`` edge after the fall, and a pulse
+shorter than one ``hclk`` cycle can release the synchronizer before that, so the
+synchronizer must never sample ``table_ready`` itself (bench-02). Let E be the
+first ``core_clk`` edge at which the reset pipeline has taken the fall, normally
+the first edge after it. Then ``reset_sync_n`` is low before edges E and E+1,
+``reset_lookup_n`` before E+2 and E+3, and ``table_ready`` before E+3 and every
+later edge until the clear ends, so ``ready_level`` loads 0 at every edge from the
+fall to the end of the clear, however short the pulse. An edge that comes too soon
+after the fall for the pipeline to take it still finds ``core_rst_n`` low, which
+holds the flip-flop cleared. Its input is also 0 whenever ``core_rst_n`` is
+released, because the reset synchronizer is still cleared then, so the release of
+its clear can't leave it at 1. It has no scan twin and stays off the chains, like
+the synchronizers. After the clear ``ready_level`` rises one cycle after
+``table_ready``.
+
+The cleared level can fall at any moment of an ``hclk`` cycle, so it passes two
+more ``hclk`` stages that the core reset does not clear, and every ``hclk`` user
+(bus state machine, request, ``STATUS.CORE_READY``) reads only their output.
+Without them a fall just before an ``hclk`` edge could reach some of these
+flip-flops and not others. The level then falls in the ``hclk`` domain two to
+three edges after ``core_rst_n`` and stays low until the flow-table clear of 256
+cycles has ended. The level that the ``hclk`` logic reads also returns to
 ``core_clk`` through a two-stage synchronizer and one more register, and
 ``ing_ready`` stays low until it arrives, so that a core-side access made once the
 first cell is accepted is answered OKAY. No simulation can show metastability
@@ -1207,9 +1228,9 @@ of these the share of the cycle left to the wire of the top.
 Scan
 ----
 
-Every flip-flop except those of the synchronizers is on a scan chain. The
-partition has 2 chains, whose scan pins are on its north edge. The top has 8:
-chains 0 to 3 each pass through one chain of two neighbouring partitions
+Every flip-flop except those of the synchronizers and ``ready_level`` is on a scan
+chain. The partition has 2 chains, whose scan pins are on its north edge. The top
+has 8: chains 0 to 3 each pass through one chain of two neighbouring partitions
 (``u_egq0`` and ``u_egq1``, or ``u_egq2`` and ``u_egq3``), chains 4 to 6 hold
 the other ``core_clk`` flip-flops of the top and chain 7 its ``hclk``
 flip-flops. The global placement stage stitches the chains on the placed
