@@ -18,20 +18,21 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 | a6699b7 | lead grants: the grant after a cell admitted into a port with nothing else pending sends that cell; the partition keeps its own copy of the pending counts, and no port changes | design review R18: an express cell lost its grant to a later cell of another class (26 cycles in the model) |
 | f21cadd | the partition's pending count per port forms its up and down values ahead of the grant, which only selects | egq-22: synthesis had merged the two adders into one whose operand waited for the grant ports, the partition's worst setup path (-85.4 ps at SS); rtl-02 |
 | 5991d76 | the core-side register read registers the selected value and loads `read_data` a cycle later, in a new state `CMD_READ`; the acknowledge comes one core cycle later | oqs-25: with the arbiter in the south strip, the read mux's path across `u_egq1` was the top's worst (-408.1 ps at SS); rtl-03 |
+| 178d73d | the core-ready level crosses to `hclk` from one `core_clk` flop, `ready_level`, cleared at once by `core_rst_n` and loading `table_ready` only once the reset pipeline has cleared it; the flop is left out of scan | bench-02: after a `core_rst_n` pulse shorter than one `hclk` cycle, `STATUS.CORE_READY` read 1 again during the flow-table clear, because the synchronizer sampled `table_ready` before the synchronous reset had cleared it; rtl-04 |
 
 ## Targets and results
 
-Figures name the run in `runs/` that made them and the commit of the RTL or flow that the run used. The design is not signed off, and no release has been made. The first clean run of `make signoff` (release-01, commit b9ec5fb) built the partition exactly as egq-25 and its sign-off passed 26 checks and left slack and slew open, then stopped in the top's global route (GRT-0228, wide clock nets piled up at the centre of the spine's row). The partition routes without violation and its sign-off passes DRC, LVS, IR drop, gate-level simulation, equivalence, the RTL comparison, crossings, clocks and the function checks; it misses setup by 101.8 ps and hold by 19.7 ps, and 3,052 data pins exceed the slew limit (egq-25). The top was rebuilt on egq-25's views with the egress arbiter in the south strip, scan chains that end by their ports (oqs-22), its wires between the strips crossing the partitions on M7 (oqs-23), and a tree estimated with the wide wire's extracted resistance whose trunk is routed first on M6-M7 (oqs-21). Routed without violation, that top (oqs-26) meets the partitions within 134.3 ps across levels, misses hold by only 6.0 ps at FF and setup by 358.1 ps at SS on the register read, and 4,526 data pins exceed the slew limit; its sign-off ran without drc and the function group. The register read now has a register stage (rtl-03), which no layout carries yet. Across both levels the core clock still inserts 789.1 ps against 600 ps. Every miss stands in `signoff/pending`.
+Figures name the run in `runs/` that made them and the commit of the RTL or flow that the run used. The design is not signed off, and no release has been made. The first clean run of `make signoff` (release-01, commit b9ec5fb) built the partition exactly as egq-25 and its sign-off passed 26 checks and left slack and slew open, then stopped in the top's global route (GRT-0228, wide clock nets piled up at the centre of the spine's row). The partition routes without violation and its sign-off passes DRC, LVS, IR drop, gate-level simulation, equivalence, the RTL comparison, crossings, clocks and the function checks; it misses setup by 101.8 ps and hold by 19.7 ps, and 3,052 data pins exceed the slew limit (egq-25). The top was rebuilt on egq-25's views with the egress arbiter in the south strip, scan chains that end by their ports (oqs-22), its wires between the strips crossing the partitions on M7 (oqs-23), and a tree estimated with the wide wire's extracted resistance whose trunk is routed first on M6-M7 (oqs-21). Routed without violation, that top (oqs-26) meets the partitions within 134.3 ps across levels, misses hold by only 6.0 ps at FF and setup by 358.1 ps at SS on the register read, and 4,526 data pins exceed the slew limit; its sign-off ran without drc and the function group. The register read now has a register stage (rtl-03) and the core-ready level a source flop of its own (rtl-04), which no layout carries yet. Across both levels the core clock still inserts 789.1 ps against 600 ps. Every miss stands in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | ingress throughput | at least 995 cells per 1,000 cycles | 1,000 | bench `test=workload`; sign-off egq-25 |
 | egress throughput | at least 995 cells per 1,000 cycles | 1,000 | bench `test=workload`; sign-off egq-25 |
 | empty-queue latency | at most 12 cycles | 8 through an idle core, 12 with four cells granted ahead, 10 for an express cell with 15 ports backlogged and a later cell of another class for its port | bench `test=workload`, `test=latency`, RTL a6699b7, bench 9eb4cbc (bench-01) |
-| bench runs (12), both levels | all pass | 11 of 12: `test=core_reset` fails on a core reset shorter than one `hclk` cycle, so coverage and mutants are not judged (bench-02, RTL 5991d76); 12 of 12 before it, with the lead-grant and express-latency checks of every run | `signoff run --only design,bench,mutants,coverage`, RTL f542b3d, bench 9eb4cbc (bench-01); RTL f21cadd (rtl-02); egq-25; CI at 5bd25b9 |
-| line and branch coverage | 90% each | 100% and 100% at both levels | bench-01; egq-25 |
-| mutants, `oqs` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors change `packet_class` of a source with no open packet | RTL f542b3d, bench 9eb4cbc (bench-01) |
-| mutants, `egq` | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench-01; egq-25 |
+| bench runs (12), both levels | all pass | 12 of 12, with core resets shorter than one `hclk` cycle in `test=core_reset` (rtl-04); 11 of 12 on RTL 5991d76, where that run fails (bench-02); every run checks lead grants and the express latency (bench-01) | `signoff run --only lock,design,bench,mutants,coverage`, RTL 178d73d, bench 6d69eb6 (rtl-04); RTL f542b3d, bench 9eb4cbc (bench-01) |
+| line and branch coverage | 90% each | 100% and 100% at both levels | rtl-04; bench-01; egq-25 |
+| mutants, `oqs` | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, survivors 9 and 25 as in rtl-03 and control mutant 108, which the other run proved equivalent (20 of 20 there) (rtl-04); 28 of 30, 19 of 20 (bench-01) | RTL 178d73d (rtl-04); RTL f542b3d, bench 9eb4cbc (bench-01) |
+| mutants, `egq` | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, survivor 28 in a queue's head address (rtl-04); 30 of 30, 20 of 20 (bench-01) | rtl-04; bench-01; egq-25 |
 | gate-level runs | all pass | partition routed: 24 of 24 items (egq-25); top routed: 24 of 24 items (oqs-25); top synthesized: 12 of 12 (rtl-01) | egq-25, oqs-25, rtl-01 |
 | core clock, `egq` routed | setup and hold met at every corner | setup -101.8 ps at SS (244 of 12,758 endpoints, scheduler deficits and queue head lengths into the read metadata), hold -19.7 ps at FF on 232 scan links into the link FIFOs (egq-25); the grant ports no longer fail (rtl-02); egq-19: setup -85.4 ps, hold +0.6 ps (egq-22) | sign-off egq-25, f0dc5c1 |
 | core clock, `oqs` | setup and hold met | routed with all the top's changes: setup -358.1 ps at SS (898 of 9,721 endpoints, the register read path, which rtl-03 now splits), output setup -85.1 ps on `scan_out[6]`, hold -6.0 ps at FF (11 endpoints) (oqs-26); without oqs-21's tree -408.1 ps and -101.6 ps (oqs-25); oqs-19: -824.2 ps and -186.6 ps (oqs-20) | sign-off oqs-26, 4383f12 |
@@ -91,7 +92,7 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 - Interface specification, plan with its derived sizes and budgets, integration notes, and the review tables with covering runs for R1 to R5, R8 to R10, R13 to R18, and R24 and R27 of the review of the changed plan.
 - Reference model with its self-test, and the cases `dwrr`, `latency`, `mixed` and `guard` generated from it.
 - RTL of both levels at full size, with all 52 SRAMs behind wrappers, frozen at 5675eeb, with the changes since listed above.
-- Self-checking testbench of twelve runs, passing on both levels, with 100% line and branch coverage and the mutant bars met, and checks in every run that a lead grant sends its lead cell and that every express cell meets the latency bound (bench-01). Since bench-02 `test=core_reset` also applies core resets shorter than one `hclk` cycle, which the RTL fails (see Open).
+- Self-checking testbench of twelve runs, passing on both levels, with 100% line and branch coverage and the mutant bars met, and checks in every run that a lead grant sends its lead cell and that every express cell meets the latency bound (bench-01). Since bench-02 `test=core_reset` also applies core resets shorter than one `hclk` cycle, which the RTL passes since rtl-04.
 - The second review's cases, among them express grants in age order and lead grants that send a cell ahead of later cells of other classes (R18).
 - Constraints of both levels in `func` and `shift`, with the aging derate, the transition limits and the port budgets; every stage after the clock tree reads them with the tree's mean clock arrival as the port reference, as sign-off does (11bb2ae).
 - The partition's outline sized on the routed design at 52% (264 x 151.2 um), routed at 51.8% inside its window, inside the die-area goal (egq-19, egq-22).
@@ -120,4 +121,4 @@ The project's own checks: `make check-floorplan-egq check-floorplan-oqs` (utiliz
 - The trunk keeps 292 pieces off M5-M6 in the partition (egq-25), and 102 violations at the top, 358.2 um beyond pin access (oqs-26).
 - The top is 4.28:1 against "about 5:1" (R23): partitions 292.2 um wide would give 5.02:1 but lengthen the spine by about 100 um against the insertion budget.
 - The views' earliest clock-to-output is not modelled (one Liberty arc carries the latest), so hold on paths from the partitions' outputs reads 11 to 31 ps optimistic at the top, and the latest reads up to 4.7 ps early at SS and 9.0 ps at FF on outputs with long pin wires (`make check-views` on egq-25's views; 9 to 25 ps and 4.7 ps on egq-19's, handoff-03); flat timing covers both.
-- A core reset shorter than one `hclk` cycle releases the core-ready level's synchronizer before the core's synchronous reset has cleared `table_ready`, so `STATUS.CORE_READY` reads 1 again for one `hclk` cycle during the flow-table clear, and `test=core_reset` fails at both levels (bench-02). A scratch copy that also holds the level low through the core's reset pipeline passes every run, with 100% coverage and 28 of 30 and 19 of 20 mutants caught, but puts a gate in front of the synchronizer.
+- The core-ready level's source flop (rtl-04) and its crossing entries have not been through a layout or the logic checks (structure, crossings, equivalence, RTL comparison, gate-level runs), which need the final database; the scan stage's new skip pattern has not run either.
