@@ -509,7 +509,7 @@ fall, and from then until ``ing_ready`` rises again ``ing_ready``, ``ing_xoff`` 
 yet sent are lost, and are not counted. ``egr_valid`` may still be high in the first
 4 cycles after the fall. After the release the core clears all 1,024 flow-table
 entries (256 cycles) and raises the core-ready level. ``ing_ready`` rises once
-the level has reached the ``hclk`` logic (about 15 more cycles), so that a
+the level has reached the ``hclk`` logic (about 16 more cycles), so that a
 core-side access made when the first cell is accepted is answered OKAY.
 
 The core-ready level is cleared at once by ``core_rst_n``, and passes two further
@@ -518,7 +518,10 @@ reads it. ``STATUS.CORE_READY`` and the ERROR response therefore follow a fall o
 ``core_rst_n`` after two to three ``hclk`` edges. A core-side access that starts in
 that window waits, and then ends with the two-cycle ERROR response. The flow-table
 clear keeps the level low for far longer than three ``hclk`` cycles after every core
-reset. The ``hclk`` domain keeps working during a core reset.
+reset. A pulse of any width, even one shorter than an ``hclk`` cycle that falls and
+rises between two ``hclk`` edges, is a full core reset, and the level stays low from
+its fall until the clear has ended. The ``hclk`` domain keeps working during a core
+reset.
 
 ``hresetn`` resets the ``hclk`` domain alone: the AHB-Lite slave returns to idle
 with ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = OKAY, and traffic goes on. A
