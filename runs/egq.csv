@@ -48,3 +48,4 @@ egq-29-slew-margin,placement (probe: slew repair at 45% margin; M5 0.05 and M6 0
 egq-29-slew-margin,tree stage,-44.7,-989.8,9.9,,,21472
 egq-29-slew-margin,global route (stopped at extra iteration 30),,,,,,
 egq-30-trunk-first,global route (probe: whole trunk first on M5-M6; 4_cts of the release run),,,,stopped (GRT-0228),,
+egq-31-incremental-eco,ECO repair (probe: slew and hold repair with an incremental global route; 5_route of the release run),-152.1,-9066.7,10.0,,,20495
