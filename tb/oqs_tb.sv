@@ -2129,8 +2129,9 @@ module oqs_tb;
     flow_write(multicast_flow(0), 16'h000F, 0);
     flow_write(multicast_flow(1), 16'h1111, 1);
     flow_write(multicast_flow(2), 16'hFFFF, 2);
-    for (int c = 0; c < num_classes; c++)
-      flow_write(unicast_flow(15, 1 + c), 16'h8000, c);
+    for (int q = 0; q < port_count; q++)
+      for (int c = 0; c < num_classes; c++)
+        flow_write(unicast_flow(q, 1 + c), 16'h1 << q, c);
     for (int c = 0; c < num_classes; c++)
       flow_write(multicast_flow(3 + c), 16'hC000, c);
 
@@ -2145,6 +2146,32 @@ module oqs_tb;
       wait_sent();
       drain(24);
     end
+
+    // Two cells of one class in consecutive slots into an idle port. The first
+    // is chosen at the edge that links the second, while the queue holds only
+    // the first, so the second becomes the head and leaves on the port's next
+    // grant, three cycles after the first.
+    for (int q = 0; q < port_count; q++)
+      for (int c = 0; c < num_classes; c++) begin
+        int first, source;
+        source = (q + 5 * c) % 15;
+        while (slot_expected != (source + 14) % 17)
+          @(negedge core_clk);
+        first = cell_count;
+        push_flow_packet(source, unicast_flow(q, 1 + c), 1);
+        push_flow_packet(source + 1, unicast_flow(q, 1 + c), 1);
+        wait_sent();
+        wait_cycles(12);
+        drain(24);
+        if (cell_count != first + 2 || cell_cycle[first + 1] != cell_cycle[first] + 1)
+          fail($sformatf("bench: the pair for port %0d class %0d was not taken in consecutive cycles", q, c));
+        else if (cell_exit[first][q] - cell_cycle[first] != 8)
+          fail($sformatf("cell %0d into the idle port %0d took %0d cycles, not 8", first, q,
+                         cell_exit[first][q] - cell_cycle[first]));
+        else if (cell_exit[first + 1][q] - cell_cycle[first + 1] != 10)
+          fail($sformatf("port %0d class %0d: cell %0d, linked as the queue's only cell was chosen, left after %0d cycles, not 10",
+                         q, c, first + 1, cell_exit[first + 1][q] - cell_cycle[first + 1]));
+      end
 
     // multicast copies
     send_probe(3, multicast_flow(0));
