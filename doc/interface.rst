@@ -544,6 +544,11 @@ Where requests meet
    * - an enqueue write and a dequeue read on one link RAM in one cycle
      - the read goes first; the write waits in the port's pending-link FIFO, and a
        read whose address is in the FIFO takes the newest matching entry
+   * - a decision that takes the only cell of a port's class queue, and the next
+       cell of that class entering the queue at the same edge
+     - the entering cell becomes the head of the queue. Two unicast cells of one
+       port and class, accepted one cycle apart by an idle core, meet in this way
+       and leave after 8 and 10 cycles
    * - a bank write and a bank read in one cycle
      - never on one bank: the allocator skips the bank being read
    * - an admission and a free report of one partition in one cycle
