@@ -31,8 +31,8 @@ Figures name the run in `runs/` that made them and the commit of the RTL or flow
 | empty-queue latency | at most 12 cycles | 8 through an idle core, 12 with four cells granted ahead, 10 for an express cell with 15 ports backlogged and a later cell of another class for its port | bench `test=workload`, `test=latency`, RTL a6699b7, bench 9eb4cbc (bench-01) |
 | bench runs (12), both levels | all pass | 12 of 12, with core resets shorter than one `hclk` cycle in `test=core_reset` (rtl-04); 11 of 12 on RTL 5991d76, where that run fails (bench-02); every run checks lead grants and the express latency (bench-01) | `signoff run --only lock,design,bench,mutants,coverage`, RTL 178d73d, bench 6d69eb6 (rtl-04); RTL f542b3d, bench 9eb4cbc (bench-01) |
 | line and branch coverage | 90% each | 100% and 100% at both levels | rtl-04; bench-01; egq-25 |
-| mutants, `oqs` | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, survivors 9 and 25 as in rtl-03 and control mutant 108, which the other run proved equivalent (20 of 20 there) (rtl-04); 28 of 30, 19 of 20 (bench-01) | RTL 178d73d (rtl-04); RTL f542b3d, bench 9eb4cbc (bench-01) |
-| mutants, `egq` | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, survivor 28 in a queue's head address (rtl-04); 30 of 30, 20 of 20 (bench-01) | rtl-04; bench-01; egq-25 |
+| mutants, `oqs` | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, survivors 9 and 25 as in rtl-03 and control mutant 108, undecided as in one of the two runs of rtl-04, where the other proved it equivalent (bench-03); 28 of 30, 19 of 20 (bench-01) | RTL 178d73d, bench 2ab2815 (bench-03); RTL 178d73d (rtl-04); RTL f542b3d, bench 9eb4cbc (bench-01) |
+| mutants, `egq` | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20, with `test=latency` catching mutant 28, a queue's head address when its only cell is chosen as the next cell of its class enters (bench-03); 29 of 30 with that survivor (rtl-04); 30 of 30, 20 of 20 (bench-01) | RTL 178d73d, bench 2ab2815 (bench-03); rtl-04; bench-01; egq-25 |
 | gate-level runs | all pass | partition routed: 24 of 24 items (egq-25); top routed: 24 of 24 items (oqs-25); top synthesized: 12 of 12 (rtl-01) | egq-25, oqs-25, rtl-01 |
 | core clock, `egq` routed | setup and hold met at every corner | setup -101.8 ps at SS (244 of 12,758 endpoints, scheduler deficits and queue head lengths into the read metadata), hold -19.7 ps at FF on 232 scan links into the link FIFOs (egq-25); the grant ports no longer fail (rtl-02); egq-19: setup -85.4 ps, hold +0.6 ps (egq-22) | sign-off egq-25, f0dc5c1 |
 | core clock, `oqs` | setup and hold met | routed with all the top's changes: setup -358.1 ps at SS (898 of 9,721 endpoints, the register read path, which rtl-03 now splits), output setup -85.1 ps on `scan_out[6]`, hold -6.0 ps at FF (11 endpoints) (oqs-26); without oqs-21's tree -408.1 ps and -101.6 ps (oqs-25); oqs-19: -824.2 ps and -186.6 ps (oqs-20) | sign-off oqs-26, 4383f12 |
