@@ -45,9 +45,11 @@ module oqs_regs
   typedef enum logic [2:0] {
     CMD_IDLE,
     CMD_EXEC,
+    CMD_WRITE,
+    CMD_SELECT,
+    CMD_READ,
     CMD_FLOW,
     CMD_FLOW_READ,
-    CMD_READ,
     CMD_DONE
   } command_state_t;
 
@@ -64,6 +66,15 @@ module oqs_regs
   logic [15:2] command_addr;
   logic        command_write;
   logic [31:0] command_wdata;
+  logic        command_store;
+
+  logic        write_ctrl;
+  logic        write_thresh;
+  logic        write_quantum;
+  logic        write_credit;
+  logic [3:0]  write_index;
+  logic [11:0] write_data;
+  logic [8:0]  write_pause;
 
   logic [7:0][11:0] quantum;
   logic [31:0]      count_in;
@@ -78,6 +89,12 @@ module oqs_regs
   logic        select_counter;
   logic        select_occ;
   logic        select_flow;
+  logic [8:0]  admit_value;
+  logic [8:0]  pause_value;
+  logic [11:0] quantum_value;
+  logic [11:0] credit_value;
+  logic [31:0] counter_value;
+  logic [8:0]  occupancy_value;
   logic [31:0] register_value;
   logic [31:0] register_value_q;
 
@@ -112,26 +129,37 @@ module oqs_regs
   assign select_occ     = (command_addr[15:4] == 12'h024);
   assign select_flow    = (command_addr[15:12] == 4'h1);
 
+  // The read is split in two muxes. Each group's value is registered beside its
+  // registers at the end of CMD_EXEC, and the groups meet in register_value_q at
+  // the end of CMD_SELECT, because the groups lie in both strips (rtl-05).
+  always_ff @(posedge clk) begin
+    admit_value     <= admit_limit[command_addr[4:2]];
+    pause_value     <= pause_limit[command_addr[4:2]];
+    quantum_value   <= quantum[command_addr[4:2]];
+    credit_value    <= credit_limit[command_addr[5:2]];
+    occupancy_value <= occupancy[command_addr[3:2]];
+    case (command_addr[3:2])
+      2'd0:    counter_value <= count_in;
+      2'd1:    counter_value <= count_out;
+      2'd2:    counter_value <= count_miss;
+      default: counter_value <= count_full;
+    endcase
+  end
+
   always_comb begin
     register_value = '0;
     if (select_ctrl)
       register_value = {30'd0, egress_enable, ingress_enable};
     if (select_thresh)
-      register_value = {7'd0, pause_limit[command_addr[4:2]], 7'd0, admit_limit[command_addr[4:2]]};
+      register_value = {7'd0, pause_value, 7'd0, admit_value};
     if (select_quantum)
-      register_value = {20'd0, quantum[command_addr[4:2]]};
+      register_value = {20'd0, quantum_value};
     if (select_credit)
-      register_value = {20'd0, credit_limit[command_addr[5:2]]};
-    if (select_counter) begin
-      case (command_addr[3:2])
-        2'd0:    register_value = count_in;
-        2'd1:    register_value = count_out;
-        2'd2:    register_value = count_miss;
-        default: register_value = count_full;
-      endcase
-    end
+      register_value = {20'd0, credit_value};
+    if (select_counter)
+      register_value = counter_value;
     if (select_occ)
-      register_value = {23'd0, occupancy[command_addr[3:2]]};
+      register_value = {23'd0, occupancy_value};
   end
 
   // command sequence
@@ -145,15 +173,15 @@ module oqs_regs
           if (command_load)
             state <= CMD_EXEC;
         CMD_EXEC:
-          if (select_flow) begin
+          if (select_flow)
             state <= CMD_FLOW;
-          end else if (!command_write) begin
-            state <= CMD_READ;
-          end else begin
-            state       <= CMD_DONE;
-            acknowledge <= 1'b1;
-          end
-        CMD_READ: begin
+          else if (command_write)
+            state <= CMD_WRITE;
+          else
+            state <= CMD_SELECT;
+        CMD_SELECT:
+          state <= CMD_READ;
+        CMD_WRITE, CMD_READ, CMD_FLOW_READ: begin
           state       <= CMD_DONE;
           acknowledge <= 1'b1;
         end
@@ -166,10 +194,6 @@ module oqs_regs
               state <= CMD_FLOW_READ;
             end
           end
-        CMD_FLOW_READ: begin
-          state       <= CMD_DONE;
-          acknowledge <= 1'b1;
-        end
         default:
           if (!request_seen) begin
             state       <= CMD_IDLE;
@@ -179,13 +203,13 @@ module oqs_regs
     end
   end
 
-  // read data has no reset and changes only before its acknowledge
-  // The register read takes a cycle more: the selected value is registered at
-  // the end of CMD_EXEC and loaded in CMD_READ, because the registers it
-  // selects from lie in both strips (oqs-25).
+  // The groups meet in register_value_q, and read_data loads it a cycle later in
+  // CMD_READ, so the way to the AHB-Lite slave at the west end is a plain wire
+  // (oqs-25).
   always_ff @(posedge clk)
     register_value_q <= register_value;
 
+  // read data has no reset and changes only before its acknowledge
   always_ff @(posedge clk) begin
     if (state == CMD_READ)
       read_data <= register_value_q;
@@ -199,6 +223,32 @@ module oqs_regs
   assign flow_index   = command_addr[11:2];
   assign flow_wdata   = command_wdata;
 
+  // write stage
+  // The strobe, index and data of a write are registered at the end of CMD_EXEC
+  // and the target loads from them in CMD_WRITE, so neither cycle carries the
+  // decode across the die (rtl-05).
+  assign command_store = (state == CMD_EXEC) & command_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ctrl    <= 1'b0;
+      write_thresh  <= 1'b0;
+      write_quantum <= 1'b0;
+      write_credit  <= 1'b0;
+      write_index   <= '0;
+      write_data    <= '0;
+      write_pause   <= '0;
+    end else begin
+      write_ctrl    <= command_store & select_ctrl;
+      write_thresh  <= command_store & select_thresh;
+      write_quantum <= command_store & select_quantum;
+      write_credit  <= command_store & select_credit;
+      write_index   <= command_addr[5:2];
+      write_data    <= command_wdata[11:0];
+      write_pause   <= command_wdata[24:16];
+    end
+  end
+
   // register writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -211,34 +261,26 @@ module oqs_regs
       end
       for (int q = 0; q < NUM_PORTS; q++)
         credit_limit[q] <= CREDIT_RESET;
-    end else if (state == CMD_EXEC && command_write) begin
-      if (select_ctrl) begin
-        ingress_enable <= command_wdata[0];
-        egress_enable  <= command_wdata[1];
+    end else begin
+      if (write_ctrl) begin
+        ingress_enable <= write_data[0];
+        egress_enable  <= write_data[1];
       end
-      if (select_thresh) begin
-        admit_limit[command_addr[4:2]] <= command_wdata[8:0];
-        pause_limit[command_addr[4:2]] <= command_wdata[24:16];
+      if (write_thresh) begin
+        admit_limit[write_index[2:0]] <= write_data[8:0];
+        pause_limit[write_index[2:0]] <= write_pause;
       end
-      if (select_quantum)
-        quantum[command_addr[4:2]] <= command_wdata[11:0];
-      if (select_credit)
-        credit_limit[command_addr[5:2]] <= command_wdata[11:0];
+      if (write_quantum)
+        quantum[write_index[2:0]] <= write_data;
+      if (write_credit)
+        credit_limit[write_index] <= write_data;
     end
   end
 
   // quantum writes to the partitions
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_valid <= 1'b0;
-      cfg_addr  <= '0;
-      cfg_data  <= '0;
-    end else begin
-      cfg_valid <= (state == CMD_EXEC) & command_write & select_quantum;
-      cfg_addr  <= {1'b0, command_addr[4:2]};
-      cfg_data  <= {4'd0, command_wdata[11:0]};
-    end
-  end
+  assign cfg_valid = write_quantum;
+  assign cfg_addr  = {1'b0, write_index[2:0]};
+  assign cfg_data  = {4'd0, write_data};
 
   // counters
   always_ff @(posedge clk) begin
