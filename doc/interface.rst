@@ -403,7 +403,9 @@ NONSEQ and SEQ transfers are taken alike, so only ``ahb_htrans[1]`` is read. ID,
 PARAM and STATUS live in the ``hclk`` domain and answer without wait states. Every
 other address is core-side: the access crosses to ``core_clk`` by a four-phase
 request and acknowledge, and the data phase is extended with
-``ahb_hreadyout`` = 0 until it completes. While the core is not ready
+``ahb_hreadyout`` = 0 until it completes. The number of wait states is not
+fixed. It depends on the phase between the two clocks, and a flow-table access
+also waits for slot 16. While the core is not ready
 (``STATUS.CORE_READY`` = 0), a core-side access ends with the two-cycle ERROR
 response, and so does one that is waiting when the core becomes not ready.
 ``STATUS.CORE_READY`` and the ERROR decision read the same synchronized level

@@ -226,8 +226,9 @@ Top units
        low), so the chains OR plainly and ``dq_valid`` only selects the port
    * - registers
      - AHB-Lite slave on ``hclk``, the four-phase crossing to ``core_clk``, the
-       core-ready level's source flip-flop and synchronizer, and the ``cfg_*``
-       pipeline that carries quanta east to the partitions
+       command sequence with its write stage and read groups (`Register
+       access`_), the core-ready level's source flip-flop and synchronizer, and
+       the ``cfg_*`` pipeline that carries quanta east to the partitions
    * - reset
      - ``core_rst_n`` synchronizer at the west end and its distribution registers
 
@@ -254,6 +255,73 @@ of the partition count at every write, and the partition needs no check of its
 own. A multicast cell takes one entry in each partition, whatever the number of
 its local ports, and the reference count (3 bits, up to four ports) frees it
 after the last copy.
+
+Register access
+~~~~~~~~~~~~~~~
+
+A core-side access reaches ``core_clk`` through the four-phase handshake. The
+request passes two synchronizer stages at the west end and one more register,
+and the command registers (``command_addr``, ``command_write``,
+``command_wdata``) then load the held address, write flag and data, which they
+keep until the next request. The command registers are placed in one strip,
+while the credit limits and other registers that a command writes or reads are
+placed near their users in the other, and a wire between the strips crosses
+``u_egq1``. A cycle that holds the address decode as well as that wire does not
+fit. At the global route of the release run's placement of the top at 9e0d82d
+the read missed by 310.0 ps into ``register_value_q`` and the write by 253.7 ps
+into ``credit_limit`` (rtl-05). The command sequence is therefore cut so that no
+cycle holds more than one such wire and a few gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - state
+     - work of the cycle, registered at its end
+   * - ``CMD_EXEC``
+     - The address is decoded. A write registers the strobe of its group
+       (``write_ctrl``, ``write_thresh``, ``write_quantum`` or ``write_credit``),
+       the register index and the data. Every read group selects its value by
+       its own mux beside its registers (``credit_value`` takes one of the 16
+       limits by ``command_addr[5:2]``)
+   * - ``CMD_WRITE``
+     - the addressed register loads from the write stage, and the acknowledge
+       rises
+   * - ``CMD_SELECT``
+     - the group values are merged by the decoded address into
+       ``register_value_q``
+   * - ``CMD_READ``
+     - ``read_data`` loads ``register_value_q``, and the acknowledge rises
+   * - ``CMD_FLOW``
+     - waits for slot 16 and then reads or writes the flow table. A write raises
+       the acknowledge
+   * - ``CMD_FLOW_READ``
+     - ``read_data`` loads the flow-table word, and the acknowledge rises
+   * - ``CMD_DONE``
+     - waits for the request to fall, then clears the acknowledge
+
+The write stage can be placed between the strips, so a target loads from a wire
+and a 4-to-16 decode. A target loads at the edge that raises the acknowledge, so
+every write has taken effect before its response. The quantum group's strobe,
+index and data are also ``cfg_valid``, ``cfg_addr`` and ``cfg_data``, which one
+more register at the top carries east to the partitions. ``read_data`` is the
+crossing's held read data and feeds the AHB-Lite slave at the west end. It loads
+in ``CMD_READ`` from ``register_value_q``, so that wire too starts at a register
+(rtl-03).
+
+.. list-table:: Core cycles from the edge that loads the command registers to the edge that raises the acknowledge
+   :header-rows: 1
+
+   * - access
+     - cycles
+   * - register write (``CTRL``, ``THRESH``, ``QUANTUM``, ``CREDIT``, read-only and reserved addresses)
+     - 2
+   * - register read
+     - 3
+   * - flow-table write
+     - 2 to 18, waiting for slot 16
+   * - flow-table read
+     - 3 to 19, waiting for slot 16
 
 Partition units
 ---------------
@@ -979,7 +1047,9 @@ admission's registered ``port_admitted`` and ``admitted_unicast`` (17 wires)
 into the arbiter's one-cycle grant loop, the credit limits, the scan enable,
 scan links and reset wires. The placer puts the 192 credit-limit registers
 beside the arbiter, so the limits reach it locally, and the register block's
-write address and data and its read path cross instead (oqs-22).
+write address and data and its read path cross instead (oqs-22). Both crossings
+start and end at registers, the write stage on one side and the credit limits
+and their read group's value on the other (`Register access`_).
 
 In oqs-11 the chains crossed the partitions once for every 10 um band that
 held flops in both strips. With the global route overflowing elsewhere, four
