@@ -19,6 +19,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 | f21cadd | the partition's pending count per port forms its up and down values ahead of the grant, which only selects | egq-22: synthesis had merged the two adders into one whose operand waited for the grant ports, the partition's worst setup path (-85.4 ps at SS); rtl-02 |
 | 5991d76 | the core-side register read registers the selected value and loads `read_data` a cycle later, in a new state `CMD_READ`; the acknowledge comes one core cycle later | oqs-25: with the arbiter in the south strip, the read mux's path across `u_egq1` was the top's worst (-408.1 ps at SS); rtl-03 |
 | 178d73d | the core-ready level crosses to `hclk` from one `core_clk` flop, `ready_level`, cleared at once by `core_rst_n` and loading `table_ready` only once the reset pipeline has cleared it; the flop is left out of scan | bench-02: after a `core_rst_n` pulse shorter than one `hclk` cycle, `STATUS.CORE_READY` read 1 again during the flow-table clear, because the synchronizer sampled `table_ready` before the synchronous reset had cleared it; rtl-04 |
+| 845528d | a core-side register write registers its group's strobe, index and data at the end of `CMD_EXEC` and loads the target from them in a new state `CMD_WRITE`; a read registers each group's value beside its registers (`credit_value` a 16-to-1 mux by `command_addr[5:2]`) and merges them into `register_value_q` in a new state `CMD_SELECT`; writes take 2 core cycles and reads 3 | the release run's placement of the top at 9e0d82d, at global route: `register_value_q[3]` -310.0 ps and `credit_limit[154]` -253.7 ps, each path holding the address decode and a wire across `u_egq1` in one cycle; rtl-05 |
 
 ## Targets and results
 
