@@ -25,6 +25,85 @@ set_false_path -hold -from [get_ports {scan_en scan_mode}]
 set_wire_rc -clock {*}$oqs_clock_wire_rc
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# trunk pins clear of strap crossings
+# Where an M6 and an M7 strap pair cross, a gcell has no track on either
+# layer, so the trunk pass below, held to M6-M8, cannot reach a pin under it
+# (a leaf buffer of u_ingress.data_clk at x = 533 um stopped the route stage
+# in release-02). A cell with such a trunk input moves sideways off the M7
+# pair and is legalized with the rest.
+set block [ord::get_db_block]
+set leaf_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set leaf_pins [[sta::sta_to_db_pin $pin] getId] 1
+}
+set clear [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+set spans {M6 {} M7 {}}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      switch [[$box getTechLayer] getName] {
+        M6 {dict lappend spans M6 [list [$box yMin] [$box yMax]]}
+        M7 {dict lappend spans M7 [list [$box xMin] [$box xMax]]}
+      }
+    }
+  }
+}
+# a VDD and VSS strap side by side count as one
+proc merged_spans {spans gap} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] && $low <= [lindex $merged end 1] + $gap} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+set rows [merged_spans [dict get $spans M6] $clear]
+set columns [merged_spans [dict get $spans M7] $clear]
+proc span_at {spans value clear} {
+  foreach span $spans {
+    lassign $span low high
+    if {$value >= $low - $clear && $value <= $high + $clear} {
+      return $span
+    }
+  }
+  return {}
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $leaf_pins [$iterm getId]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found || [span_at $rows $y $clear] eq ""} continue
+    set column [span_at $columns $x $clear]
+    if {$column eq ""} continue
+    lassign $column low high
+    set left [expr {$low - $clear - $x}]
+    set right [expr {$high + $clear - $x}]
+    set shift [expr {abs($left) < abs($right) ? $left : $right}]
+    lassign [$inst getOrigin] origin_x origin_y
+    $inst setLocation [expr {$origin_x + $shift}] $origin_y
+    incr moved
+  }
+}
+utl::info FLW 943 "$moved cells on trunk nets moved off strap crossings"
+
 detailed_placement
 check_placement -verbose
 
@@ -42,11 +121,6 @@ set_global_routing_layer_adjustment $oqs_global_route_closed 1.0
 # the spine's last segment took M2 to M5 to its partition pin), so the trunk
 # nets without the spine's rule take one of minimum width for the first pass
 # below. It is taken off again before the detailed route.
-set block [ord::get_db_block]
-set leaf_pins {}
-foreach pin [all_registers -clock_pins] {
-  dict set leaf_pins [[sta::sta_to_db_pin $pin] getId] 1
-}
 set widths {}
 set spacings {}
 foreach name [split [string map {- " "} $oqs_clock_trunk_layers]] {
