@@ -97,8 +97,9 @@ project that has not run yet.
        884.5 ps with 221.4 ps of skew (oqs-25), and with the top's trunk routed
        first on M6-M7 905.8 ps with 241.3 ps (oqs-21). Extraction gives the
        wide rule the narrow wire's resistance, so the spine reaches the
-       farthest partition pin at about 404 ps against 330 ps (oqs-21). Still
-       fails
+       farthest partition pin at about 404 ps against 330 ps (oqs-21). In
+       release 1.0 both levels insert 803.7 ps with 146.5 ps of skew at SS
+       (release-02). Still fails
    * - R7
      - Two partition dequeue buses side by side (about 1,108 wires) needed 101%
        of the M4 and M6 tracks of the 30 um south strip, before power and pin
@@ -341,7 +342,8 @@ of the tree and the global route.
        (egq-24) and 325.7 ps (egq-25) against 250 ps. On egq-25's views the
        top's registers land at 728.9 to 884.5 ps and the partitions' at 663.1
        to 814.2 ps (oqs-25); with the tree of oqs-21 the top's registers lie at
-       705.4 to 905.8 ps. Open
+       705.4 to 905.8 ps. In release 1.0 the top's registers land at 712.0 to
+       803.7 ps and the partitions' at 657.2 to 757.4 ps (release-02). Open
    * - R20
      - At global route 58 clock input pins exceed 50 ps (worst 85.7 ps, egq-18),
        and the plan's wire model does not give that figure. With its M5 values
@@ -405,7 +407,9 @@ of the tree and the global route.
        FF before repair is 62.5 ps on ``bc_*``, 79.5 ps on ``cfg_*`` and
        104.7 ps on ``gr_*`` (oqs-15). Routed on egq-25's views, hold at FF
        misses by 101.6 ps on ``gr_hold`` into the arbiter, whose registers are
-       clocked after the partitions' (oqs-25). Open
+       clocked after the partitions' (oqs-25). In release 1.0 the top's
+       sign-off misses hold at FF by 22.8 ps on 59 endpoints and flat timing
+       by 66.8 ps (release-02). Open
    * - R23
      - The top is 1,102 x 257.2 um, 4.28:1, against the specification's
        "about 5:1". The plan's reason holds only for partitions 264 um wide. A

@@ -11,14 +11,14 @@ specified in *Shamal-OQS interface*, and sizes, budgets and the floorplan are
 derived in *Shamal-OQS design plan*. These notes give what chip integration needs
 on top of them.
 
-The core is not signed off. Figures below that come from the current routed
-databases name their run and are not final, because the clock trees of both
-levels and the partition's timing are still being closed.
+The core is not signed off. Figures below come from the release run of release
+1.0 (release-02, commit bde1304) unless another run is named, and the misses that
+remain are listed at the end.
 
 Ports and budgets
 -----------------
 
-The die is 1,102 x 257.2 um (oqs-13, routed in oqs-19). The ingress bus is centred on the north
+The die is 1,102 x 257.2 um (oqs-13, routed in release-02). The ingress bus is centred on the north
 edge, the egress bus on the south edge, and clocks, resets, AHB-Lite and scan are on
 the west edge.
 
@@ -91,10 +91,10 @@ the core's pin, wire and setup included. The budgets are timed with a
 Because the budgets count from the core's registers, the chip's clock tree must
 bring the neighbours' port registers to the mean arrival at the core's registers.
 The core's insertion delay from ``core_clk`` to its registers is budgeted at
-580 ps at SS with derates (limit 600 ps). The routed top of run oqs-25 reaches
-the partitions' pins at 400.3 to 466.9 ps, the partitions' registers at 663.1 to
-814.2 ps and its own registers at 728.9 to 884.5 ps, which is far from that
-budget and will change.
+580 ps at SS with derates (limit 600 ps). In release 1.0 the core's registers are
+reached at 657.2 to 803.7 ps at SS (the partitions' pins at 396.9 to 429.8 ps,
+the partitions' registers at 657.2 to 757.4 ps and the top's at 712.0 to
+803.7 ps), which is over that budget and will change.
 
 Clocks and resets
 -----------------
@@ -195,11 +195,11 @@ partition's drop adds to the top's:
    * - ``egq``, from its M6 pins
      - 1.0%
      - 0.57% and 0.60%
-     - egq-25
+     - release-02
    * - ``oqs``, from its M9 shapes
      - 2.0%
-     - 1.26% and 1.58%
-     - oqs-20
+     - 1.10% and 1.18%
+     - release-02
 
 The analysis takes an ideal supply at each M9 shape, so the chip must feed each
 shape from its bump array, and drop above the M9 shapes is outside the core's 3%.
@@ -362,7 +362,7 @@ report-trunk`` into ``build/reports/``, which fails unless both are clean.
 Misses
 ------
 
-The following are open in the current databases, each with its figure in the
+The following are open in release 1.0, each with its figure and cause in the
 sign-off pending list.
 
 .. list-table::
@@ -371,34 +371,39 @@ sign-off pending list.
    * - miss
      - level
      - run
-   * - setup and hold: the partition -101.8 ps at SS and -19.7 ps at FF, the
-       top -824.2 ps at SS and -186.6 ps at FF
+   * - setup: the partition -101.8 ps at SS, the top -770.0 ps at SS on the
+       register read path; the register block has been pipelined since
+       (rtl-05)
      - both
-     - egq-25, oqs-20
-   * - clock insertion delay and skew across the levels (1,124.4 ps and
-       471.1 ps), the partition's tree over its 250 ps, port skew and clock slew
+     - release-02
+   * - hold: the partition -19.7 ps at FF, the top -22.8 ps at FF, flat
+       across both levels -66.8 ps
+     - both
+     - release-02
+   * - clock insertion delay and skew across the levels, 803.7 ps and
+       146.5 ps against 600 ps and 100 ps
+     - both
+     - release-02
+   * - transition limit on data pins: 3,052 in the partition, 4,753 in the
+       top
+     - both
+     - release-02
+   * - clock-trunk wire off its layers: 292 violations in the partition, 73
        at the top
      - both
-     - egq-25, oqs-19, oqs-20
-   * - transition limit on data pins (3,052 in the partition, 7,714 in the top)
-     - both
-     - egq-25, oqs-20
-   * - clock-trunk wire off its layers (292 pieces in the partition, 4,965 um at
-       the top)
-     - both
-     - egq-25, oqs-19
-   * - scan ports without a budget in the top's functional mode, in the routed
-       top; the constraints now give them half a cycle, met at placement, and
-       no routed top has been built on them
+     - release-02
+   * - the top's sign-off stopped before its DRC, mutant, routing and level
+       checks ended
      - top
-     - oqs-20, oqs-22
-   * - DRC, gate-level simulation and the RTL comparison of the routed top, not
-       yet run
+     - release-02
+   * - a core reset shorter than one ``hclk`` cycle lets ``STATUS.CORE_READY``
+       read 1 for one ``hclk`` cycle during the flow-table clear; fixed on
+       main (rtl-04), not in release 1.0
      - top
-     - oqs-20
+     - bench-02
    * - the top's aspect ratio, 4.28:1 against about 5:1
      - top
-     - oqs-13
+     - release-02
    * - the views' earliest clock-to-output, not modelled
      - partition views
-     - handoff-03
+     - release-02

@@ -1383,6 +1383,54 @@ four-state simulation in which no control output is unknown after reset, flat
 timing, skew and insertion delay across both levels, utilization, the SLVT share
 and the clock-trunk layers.
 
+As built
+--------
+
+Release 1.0 (commit bde1304) was built by the release run release-02, one
+``make signoff`` begun on 9e0d82d in an empty build folder and continued on
+bde1304 after its first top route stopped. The structures are those derived
+above. Their figures in that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition ``egq``
+     - top ``oqs``
+   * - outline
+     - 264 x 151.2 um, 39,917 um2
+     - 1,102 x 257.2 um, 283,434 um2
+   * - standard cells, utilization
+     - 46,397 placed, 51.6%
+     - 49,458 placed outside the partitions, 59.9% with the partitions as macros
+   * - SLVT share
+     - 0.0%
+     - 0.7%
+   * - detailed route
+     - no violation, 53 min on 8 threads
+     - no violation after 7 iterations, 69 min on 8 threads
+   * - clock arrival at SS
+     - partition pins 396.9 to 429.8 ps; registers 260 to 330 ps after their partition's pin
+     - top registers 712.0 to 803.7 ps; 803.7 ps of insertion and 146.5 ps of skew across both levels, against 600 ps and 100 ps
+   * - clock-trunk wire off its layers
+     - 866.3 um of 6,803.2 um, 301.9 um of it pin access, 292 violations
+     - 309.1 um of 10,930.1 um, 137.3 um of it pin access, 73 violations
+   * - static IR drop (share)
+     - 0.57% VDD, 0.60% VSS (1.0%)
+     - 1.10% VDD, 1.18% VSS (2.0%)
+   * - setup at SS, hold at FF
+     - -101.8 ps, -19.7 ps
+     - -770.0 ps, -22.8 ps; flat across both levels -770.0 ps and -66.8 ps
+   * - data pins over 80 ps at SS
+     - 3,052
+     - 4,753
+
+The clock and timing targets are missed at both levels, as the sign-off pending
+list records. The partition's tree and the top's spine each take more than their
+share of the insertion budget, and the top's register access paths, which cross
+a partition, set its setup figure; the register block has been pipelined since
+(rtl-05).
+
 References
 ----------
 

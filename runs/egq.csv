@@ -49,3 +49,6 @@ egq-29-slew-margin,tree stage,-44.7,-989.8,9.9,,,21472
 egq-29-slew-margin,global route (stopped at extra iteration 30),,,,,,
 egq-30-trunk-first,global route (probe: whole trunk first on M5-M6; 4_cts of the release run),,,,stopped (GRT-0228),,
 egq-31-incremental-eco,ECO repair (probe: slew and hold repair with an incremental global route; 5_route of the release run),-152.1,-9066.7,10.0,,,20495
+release-02-release-1.0,global route,-80.0,-2565.8,-0.7,0,,20140
+release-02-release-1.0,final (extracted),-101.8,-7284.5,-23.3,,0,20140
+release-02-release-1.0,sign-off,-101.8,,-19.7,,0,20140

@@ -58,3 +58,9 @@ oqs-25-arbiter-south-routed,sign-off (no drc; no function group),-408.1,,-101.6,
 oqs-26-integrated-top,clock tree (tree of 4383f12; placement of oqs-22),-26.4,-167.0,0.1,,,167889
 oqs-26-integrated-top,global route (trunk first; M8 closed),-463.1,-163041.0,0.4,0,,167889
 oqs-26-integrated-top,final (extracted),-358.1,-112611.5,-16.7,,0,167922
+release-02-release-1.0,placement (9e0d82d; global-route estimate),-310.0,-68430.6,,,,167271
+release-02-release-1.0,clock tree,-23.6,-139.2,-28.1,,,167916
+release-02-release-1.0,global route (9e0d82d: trunk pass stopped on one overflow under a strap crossing),,,,1,,167916
+release-02-release-1.0,global route (bde1304: 52 trunk cells moved off strap crossings),-952.6,-242730.3,-29.8,0,,167951
+release-02-release-1.0,final (extracted),-770.0,-187833.1,-34.7,,0,167951
+release-02-release-1.0,sign-off (stopped before drc ended),-770.0,,-22.8,,,167951
