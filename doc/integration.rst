@@ -392,8 +392,8 @@ sign-off pending list.
        at the top
      - both
      - release-02
-   * - the top's sign-off stopped before its DRC, mutant, routing and level
-       checks ended
+   * - the top's sign-off stopped before its DRC ended, 88 of 578 windows
+       checked, and before its level and goal checks
      - top
      - release-02
    * - a core reset shorter than one ``hclk`` cycle lets ``STATUS.CORE_READY``
