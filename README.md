@@ -102,7 +102,7 @@ The project's own checks (`make own-checks`, which `make signoff` runs after bot
 - RTL of both levels at full size, with all 52 SRAMs behind wrappers, frozen at 5675eeb, with the changes since listed above.
 - Self-checking testbench of twelve runs, passing on both levels on RTL and on the synthesized and routed netlists, with 100% line and branch coverage and the mutant bars met (release-02; on main rtl-05 and bench-03).
 - Both levels route without violation from one `make signoff` in an empty build folder, and the partition's sign-off passes DRC, LVS, IR drop, power, gate-level simulation, equivalence, the RTL comparison, structure, crossings, clocks, sdc and the function checks (release-02).
-- The top's sign-off passes LVS, IR drop, gate-level simulation, equivalence, the RTL comparison, structure, crossings, sdc, constraints, exceptions, power and the function checks (release-02).
+- The top's sign-off passes routing, LVS, IR drop, gate-level simulation, equivalence, the RTL comparison, structure, crossings, sdc, constraints, exceptions, power and the function checks with mutants (release-02).
 - Scan shift passes through every chain of both routed levels, the four-state simulation on both synthesized levels, and SLVT stays under 1% at each level (release-02).
 - The partition's outline sized on the routed design at 52% (264 x 151.2 um), routed at 51.6%, inside the die-area goal (release-02).
 - The partition's abstract carries derated setup and hold values, one corner a session and without driving cells (handoff-02, handoff-03). The hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, and a stand-alone SDC for `func` and `shift`) build with `make handoff`, and `make check-handoff-sdc` reads each SDC into a fresh session on the delivered netlist and SPEF and agrees with sign-off's worst setup and hold within 1.1 ps at both levels, in both modes at SS and FF (release-02).
@@ -112,14 +112,14 @@ The project's own checks (`make own-checks`, which `make signoff` runs after bot
 
 ## Open
 
-Each of these stands in `signoff/pending` with its figure and cause.
+Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, apart from the short core reset, which main has fixed.
 
 - Top setup: -770.0 ps at SS on 870 endpoints, and -102.8 ps on the output `scan_out[6]`, worst into `u_regs.register_value_q[0]` (release-02). The register read and write paths cross `u_egq1`, and one of their repeaters drives 64.8 fF at the global route, about 370 um of wire at the estimate's capacitance, whose load sees 1.11 ns of slew after routing; rtl-05 adds the register stages, not yet laid out.
 - Top hold: -22.8 ps at FF on 59 endpoints (release-02). Flat timing across both levels reads -66.8 ps at FF, and no timing repair runs after routing.
 - Partition setup and hold: -101.8 ps at SS on the scheduler's deficits into the read metadata, and -19.7 ps at FF on scan links into port 3's link FIFO, whose gates are the routed tree's latest leaves (release-02, as egq-25).
 - Slew: 3,052 data pins over 80 ps in the partition, repeater nets that the route takes round the bank columns (egq-26); 4,753 at the top, the worst on the register read path. Three probes of the partition's slew failed (egq-26, egq-29, egq-31), and no repair runs on the routed levels.
 - Clock: 803.7 ps of insertion and 146.5 ps of skew across the levels at SS, against 600 ps and 100 ps. The spine reaches the partition pins at 396.9 to 429.8 ps and the partition's tree adds 260 to 330 ps; the plan's 330 ps and 250 ps were not met (oqs-21, egq-25, egq-28).
-- Clock-trunk layers: 292 violations in the partition, mostly the short links from the link FIFOs' gates to their leaf buffers drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 straps (egq-30); 73 at the top, 171.8 um beyond pin access.
+- Clock-trunk layers: 292 violations in the partition, 180 of them (360 of 565 um) on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30); 73 at the top, 171.8 um beyond pin access.
 - The top's outline is 4.28:1 against about 5:1 (design review R23).
 - The partition's views carry only the latest clock-to-output, so hold through the partitions' outputs reads up to 30 ps optimistic at the top (`make check-views`); flat timing covers it.
 - Release 1.0's RTL fails `test=core_reset` with core resets shorter than one `hclk` cycle (bench-02); main fixes it (rtl-04).
