@@ -68,7 +68,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 70c2ed9 (with rtl-04, rtl-05 and bench-03) and an empty HOME passed all nine steps in 28.5 minutes, on a machine loaded with the release run. Later commits change the top's route stage, which CI does not run, documents, run records, the pending list and the layout picture.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of b6d7cda (release 1.0's route-stage change with rtl-04, rtl-05 and bench-03 on top) and an empty HOME passed all nine steps in 24 minutes; one on 70c2ed9 took 28.5 minutes on a machine loaded with the release run. Later commits change only the README.
 
 ## Build
 
