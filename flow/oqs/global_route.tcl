@@ -33,9 +33,26 @@ repair_design -slew_margin 10 -cap_margin 10
 # in release-02). A cell with such a trunk input moves sideways off the M7
 # pair and is legalized with the rest.
 set block [ord::get_db_block]
+# Trunk nets are the clock nets that clock no register, latch or SRAM
+# directly; a partition's clock pin is a trunk end, not a leaf. The trunk-layer
+# report takes the same definition. Both the move below and the trunk rule
+# further down use this one test.
 set leaf_pins {}
 foreach pin [all_registers -clock_pins] {
-  dict set leaf_pins [[sta::sta_to_db_pin $pin] getId] 1
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[[[$db_pin getInst] getMaster] getName] eq $oqs_partition_master} continue
+  dict set leaf_pins [$db_pin getId] 1
+}
+proc trunk_net {net leaf_pins} {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $leaf_pins [$iterm getId]]} {
+      return 0
+    }
+  }
+  return 1
 }
 set clear [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
 set spans {M6 {} M7 {}}
@@ -77,15 +94,7 @@ proc span_at {spans value clear} {
 }
 set moved 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $leaf_pins [$iterm getId]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {$leaf} continue
+  if {![trunk_net $net $leaf_pins]} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
@@ -115,8 +124,7 @@ set_global_routing_layer_adjustment $oqs_signal_layers $oqs_layer_adjustment
 set_global_routing_layer_adjustment $oqs_global_route_closed 1.0
 
 # trunk nets
-# Every clock net that clocks no register, latch or SRAM directly is trunk,
-# and so is a net to a partition's clock pin.
+# as defined with the move above
 # The router's clock layer range did not keep them on M6 and M7 (in oqs-19
 # the spine's last segment took M2 to M5 to its partition pin), so the trunk
 # nets without the spine's rule take one of minimum width for the first pass
@@ -132,15 +140,7 @@ create_ndr -name clock_trunk -width $widths -spacing $spacings
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $leaf_pins [$iterm getId]] && ![[[$iterm getInst] getMaster] isBlock]} {
-      set leaf 1
-      break
-    }
-  }
-  if {$leaf} continue
+  if {![trunk_net $net $leaf_pins] || [$net getNonDefaultRule] ne "NULL"} continue
   $net setNonDefaultRule $trunk_rule
   lappend trunk_nets $net
 }

@@ -1,3 +1,6 @@
+# the partition's master, whose clock pins are trunk ends at the top
+set oqs_partition_master egq
+
 # floorplan
 #
 # The width is the four partitions with their three channels, plus a 12 um
