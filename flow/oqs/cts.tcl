@@ -48,7 +48,7 @@ set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
 set_false_path -hold -from [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $oqs_slew_margin -cap_margin $oqs_slew_margin
 
 # setup, hold and setup again, with the iterations capped as in placement
 repair_timing -setup -setup_margin $oqs_setup_margin -repair_tns 100 \

@@ -24,7 +24,7 @@ set_false_path -hold -from [get_ports {scan_en scan_mode}]
 # stage's extraction and to the ECO stage.
 set_wire_rc -clock {*}$oqs_clock_wire_rc
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $oqs_slew_margin -cap_margin $oqs_slew_margin
 
 # trunk pins clear of strap crossings
 # Where an M6 and an M7 strap pair cross, a gcell has no track on either

@@ -26,7 +26,7 @@ report_tns -digits 1
 # update that the threads only share.
 set threads [thread_count]
 set_thread_count 1
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin $oqs_slew_margin -cap_margin $oqs_slew_margin -verbose
 set_thread_count $threads
 
 # setup
@@ -38,7 +38,7 @@ repair_timing -setup -setup_margin $oqs_setup_margin -repair_tns 100 \
 
 # Setup repair swaps about 400 cells to LVT and leaves some repeater chains
 # up to 120 ps of slew, so slew is repaired once more.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $oqs_slew_margin -cap_margin $oqs_slew_margin
 
 # legal placement
 detailed_placement
