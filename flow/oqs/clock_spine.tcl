@@ -385,6 +385,55 @@ dict for {place members} $leaves {
   }
 }
 
+# lockup latches
+# The tree builder hangs the lockup latches on upper nets of the drop trees,
+# up to 156 um from their driver (scan_lockup_0_1 saw 259 ps of clock slew in
+# release-02). Each moves to the nearest leaf buffer of an ungated drop tree.
+# Where that is further than the cluster diameter, a buffer half way between
+# them takes the latch one level deeper, which a lockup latch allows.
+set lockups 0
+set lockup_buffers 0
+set lockup_master [[ord::get_db] findMaster [lindex $oqs_clock_buffers end]]
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_gap 0
+  dict for {place members} $leaves {
+    if {![regexp {^clock_(drop_north|head_south)_u_egq\d+$} [lindex $place 0]]} continue
+    foreach member $members {
+      set buffer [lindex $member 0]
+      if {$best eq "" || [gap $buffer $x $y] < $best_gap} {
+        set best $buffer
+        set best_gap [gap $buffer $x $y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "[$inst getName]: no leaf buffer of a drop tree"
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  if {$best_gap <= $stray_limit} {
+    $clock_pin connect [[$best findITerm Y] getNet]
+  } else {
+    lassign [$best getLocation] best_x best_y
+    set middle [odb::dbInst_create $block $lockup_master clkbuf_lockup_$lockup_buffers]
+    set net [odb::dbNet_create $block clknet_lockup_$lockup_buffers]
+    $net setSigType CLOCK
+    [$middle findITerm A] connect [[$best findITerm Y] getNet]
+    [$middle findITerm Y] connect $net
+    $clock_pin connect $net
+    $middle setLocation [expr {($x + $best_x) / 2}] [expr {($y + $best_y) / 2}]
+    $middle setPlacementStatus PLACED
+    incr lockup_buffers
+  }
+  incr lockups
+  utl::info FLW 945 [format "%s to %s, %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_gap / double($dbu)}]]
+}
+utl::info FLW 946 "$lockups lockup latches moved to a leaf buffer, $lockup_buffers of them through a buffer half way"
+
 # A leaf buffer whose registers all went to a twin is removed.
 set removed 0
 dict for {place members} $leaves {
