@@ -2,8 +2,9 @@
 # SIM_WORK keeps the runs in a folder of its own, otherwise they use temporary ones.
 SIM_WORK ?=
 
-FOUR_STATE_TOP ?= build/oqs/1_2_yosys.v
-FOUR_STATE_EGQ ?= build/egq/1_2_yosys.v
+# the routed netlists where they exist, the synthesized ones otherwise
+FOUR_STATE_TOP ?= $(or $(wildcard build/oqs/6_final.v),build/oqs/1_2_yosys.v)
+FOUR_STATE_EGQ ?= $(or $(wildcard build/egq/6_final.v),build/egq/1_2_yosys.v)
 
 # the furthest netlist or database with scan chains
 SCAN_EGQ ?= $(or $(firstword $(wildcard build/egq/6_final.v build/egq/3_place.odb)),build/egq/6_final.v)
