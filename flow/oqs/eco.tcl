@@ -3,6 +3,7 @@ source $common/stage.tcl
 source $common/eco.tcl
 source $::env(OQS_SETTINGS)
 source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
+source [file join [file dirname [file normalize [info script]]] settings_eco.tcl]
 
 load_stage $::env(RESULTS_DIR)/5_route.odb
 set reports $::env(REPORTS_DIR)
@@ -43,17 +44,25 @@ set_false_path -hold -from [get_ports {scan_en scan_mode}]
 eco_report "before repair, extracted" $summary
 
 # repair
+# The global router takes the routed nets' guides as its starting state, so
+# that only the nets that repair touches are routed again, within the room the
+# others leave. Those nets lose their wires; every other net keeps its wires.
+set_routing_layers -signal $oqs_global_route_layers -clock $oqs_clock_trunk_layers
+set_global_routing_layer_adjustment $oqs_signal_layers $oqs_layer_adjustment
+set_global_routing_layer_adjustment $oqs_global_route_closed 1.0
+global_route -start_incremental
 set snapshot [eco_snapshot]
 
-repair_design -slew_margin $oqs_eco_slew_margin -cap_margin $oqs_eco_cap_margin
+if {$oqs_eco_slew_repair} {
+  repair_design -slew_margin $oqs_eco_slew_margin -cap_margin $oqs_eco_cap_margin
+}
 # Setup repair removes no buffer, so that every routed net keeps its pins.
-# A removed buffer joins two routed nets, whose routes the incremental
-# global route could not merge (GRT-0703).
 repair_timing -setup -setup_margin $oqs_setup_margin -repair_tns $oqs_eco_setup_tns \
   -max_iterations $oqs_eco_setup_iterations -skip_buffer_removal
 repair_timing -hold -hold_margin $oqs_eco_hold_margin -allow_setup_violations
-# hold buffers load their drivers again
-repair_design -slew_margin $oqs_eco_slew_margin -cap_margin $oqs_eco_cap_margin
+if {$oqs_eco_slew_repair} {
+  repair_design -slew_margin $oqs_eco_slew_margin -cap_margin $oqs_eco_cap_margin
+}
 
 eco_report "after repair, changed nets estimated" $summary
 
@@ -62,11 +71,9 @@ eco_legalize $snapshot
 global_connect
 check_placement -verbose
 check_supplies 0
+write_db $results/5_3_eco_placed.odb
 
 # routing
-# Every net whose pins changed or moved loses its wires, and so do the nets
-# of the detailed route's own violations. The global router then routes
-# those nets alone, with the wires of all others as blockages.
 set reroute [eco_touched_nets $snapshot]
 foreach net [eco_violation_nets $reports/5_2_route_drc.rpt] {
   if {$net ni $reroute} {
@@ -77,14 +84,8 @@ foreach net $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  grt::add_net_to_route $net
 }
-set_routing_layers -signal $oqs_signal_layers -clock $oqs_clock_trunk_layers
-set_global_routing_layer_adjustment $oqs_signal_layers $oqs_layer_adjustment
-# Overflow left here is settled by the detailed router, which sees the real
-# tracks beside the old wires.
-global_route -congestion_iterations $oqs_eco_congestion_iterations -allow_congestion \
-  -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 write_db $results/5_3_eco_grt.odb
 
 detailed_route \

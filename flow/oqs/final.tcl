@@ -3,7 +3,7 @@ source $common/stage.tcl
 source $::env(OQS_SETTINGS)
 source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
 
-load_stage $::env(RESULTS_DIR)/5_route.odb
+load_stage $::env(RESULTS_DIR)/$::env(OQS_ROUTED).odb
 set ::clock_tree_built 1
 read_checked_sdc $oqs_sdc_func
 set_propagated_clock [all_clocks]

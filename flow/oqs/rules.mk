@@ -35,7 +35,7 @@ oqs_run = $(OQS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/oqs/$(1).tcl RUN_LOG_NAME_ST
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a checkout that only touches dates rebuilds nothing.
-oqs_stamp = mkdir -p $(@D); sha256sum $(1) > $@.new; \
+oqs_stamp = mkdir -p $(@D); sha256sum $(1) > $@.new; $(if $(2),echo '$(2)' >> $@.new;) \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(OQS_DIR)/stamps/synth.sum: FORCE
@@ -75,10 +75,10 @@ $(OQS_DIR)/stamps/route.sum: FORCE
 	@$(call oqs_stamp,flow/oqs/detail_route.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/eco.sum: FORCE
-	@$(call oqs_stamp,flow/oqs/eco.tcl flow/common/eco.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
+	@$(call oqs_stamp,flow/oqs/eco.tcl flow/oqs/settings_eco.tcl flow/common/eco.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/final.sum: FORCE
-	@$(call oqs_stamp,flow/oqs/final.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
+	@$(call oqs_stamp,flow/oqs/final.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS),routed $(OQS_ROUTED))
 
 # The stamps from the floorplan on hash the partition's views, so they wait for
 # the abstract, as synthesis does; otherwise make -j hashes views that a clean
@@ -145,13 +145,16 @@ $(OQS_DIR)/5_route.odb: $(OQS_DIR)/5_1_grt.odb $(OQS_DIR)/stamps/route.sum
 	$(call oqs_run,detail_route,5_2_route) NUM_CORES=$(OQS_ROUTE_THREADS)
 
 # repair on the extracted routed database, then an incremental route
-# The ECO round stands apart from the chain to the final database until its
-# detailed route converges (egq-21).
 $(OQS_DIR)/5_3_eco.odb: $(OQS_DIR)/5_route.odb $(OQS_DIR)/stamps/eco.sum
-	$(call oqs_run,eco,5_3_eco)
+	$(call oqs_run,eco,5_3_eco) NUM_CORES=$(OQS_ROUTE_THREADS)
 
-$(OQS_DIR)/6_final.odb: $(OQS_DIR)/5_route.odb $(OQS_DIR)/stamps/final.sum
-	$(call oqs_run,final,6_final)
+# The final stage takes the detailed route's database, or the ECO round's
+# with OQS_ECO=1.
+OQS_ECO ?= 0
+OQS_ROUTED = $(if $(filter 1,$(OQS_ECO)),5_3_eco,5_route)
+
+$(OQS_DIR)/6_final.odb: $(OQS_DIR)/$(OQS_ROUTED).odb $(OQS_DIR)/stamps/final.sum
+	$(call oqs_run,final,6_final) OQS_ROUTED=$(OQS_ROUTED)
 
 $(OQS_DIR)/6_final.gds: $(OQS_DIR)/6_final.odb
 	$(OQS_ORFS) do-gds
