@@ -4,7 +4,10 @@ set oqs_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t
 set oqs_clock_cluster_size 24
 set oqs_clock_cluster_diameter 40
 set oqs_clock_trunk_layers M6-M7
-set oqs_hold_margin 15
+# Hold at FF fell from the 15 ps that the tree stage repaired to on placement
+# estimates to -22.8 ps at sign-off once routed (release-02), so the tree
+# stage aims 40 ps over.
+set oqs_hold_margin 40
 
 # spine
 set oqs_clock_spine_root BUFx24_ASAP7_75t_SL
