@@ -64,3 +64,5 @@ release-02-release-1.0,global route (9e0d82d: trunk pass stopped on one overflow
 release-02-release-1.0,global route (bde1304: 52 trunk cells moved off strap crossings),-952.6,-242730.3,-29.8,0,,167951
 release-02-release-1.0,final (extracted),-770.0,-187833.1,-34.7,,0,167951
 release-02-release-1.0,sign-off (stopped before drc ended),-770.0,,-22.8,,,167951
+oqs-28-eco-probe,ECO A on release-02 (slew+setup+hold; repair estimate; route stopped),-285.1,-61480.7,2.3,,,
+oqs-28-eco-probe,ECO B on release-02 (hold only; repair estimate; detailed route stopped),-770.0,-192206.8,10.0,,,
