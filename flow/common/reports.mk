@@ -6,7 +6,7 @@ REPORT_PYTHON = openroad -no_init -no_splash -exit -python
 REPORT_STA = FLAT_EGQ_DIR=$(EGQ_BUILD) FLAT_OQS_DIR=$(OQS_BUILD) sta -no_init -no_splash -exit
 
 .PHONY: report-trunk report-trunk-egq report-trunk-oqs report-vt-egq report-vt-oqs report-clock report-flat-timing \
-  report-clock-depth report-clock-estimate check-views report-selftest
+  report-clock-depth report-clock-estimate report-slew-estimate check-views report-selftest
 
 # clock trunk layers on the routed levels
 report-trunk-egq:
@@ -49,6 +49,18 @@ report-flat-timing:
 	FLAT_LEVEL=$(FLAT_LEVEL) FLAT_CORNER=slow $(REPORT_STA) scripts/flat_timing.tcl || status=1; \
 	FLAT_LEVEL=$(FLAT_LEVEL) FLAT_CORNER=fast $(REPORT_STA) scripts/flat_timing.tcl || status=1; \
 	exit $$status
+
+# Routed slew against the placement estimate on a level's final database,
+# with the stage's own signal wire values or those in SLEW_WIRE_RC
+# ("-resistance R -capacitance C").
+SLEW_LEVEL ?= oqs
+SLEW_WIRE_RC ?=
+SLEW_OUT = $(abspath build/reports/slew_$(SLEW_LEVEL))
+
+report-slew-estimate:
+	$(if $(filter egq,$(SLEW_LEVEL)),$(EGQ_ORFS),$(OQS_ORFS)) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/slew_estimate.tcl \
+	  RUN_LOG_NAME_STEM=slew_estimate SLEW_LEVEL=$(SLEW_LEVEL) SLEW_WIRE_RC="$(SLEW_WIRE_RC)" SLEW_OUT=$(SLEW_OUT)
+	python3 scripts/slew_ratio.py $(SLEW_OUT)/estimate.rpt $(SLEW_OUT)/extracted.rpt
 
 # Clock estimate across the levels before the top is routed: the partition's
 # registers behind its clock pin on its tree database, then the top's tree

@@ -26,6 +26,12 @@ set_wire_rc -clock {*}$oqs_clock_wire_rc
 estimate_parasitics -placement
 repair_design -slew_margin $oqs_slew_margin -cap_margin $oqs_slew_margin
 
+# hold once more
+# The tree stage's last setup pass may remove hold buffers (1,262 buffers in
+# oqs-27, which left FF hold at -118.1 ps on its estimate), so hold is repaired
+# again after the slew pass, to the margin that release-02 used.
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+
 # trunk pins clear of strap crossings
 # Where an M6 and an M7 strap pair cross, a gcell has no track on either
 # layer, so the trunk pass below, held to M6-M8, cannot reach a pin under it
