@@ -1,12 +1,11 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Placement estimates of signal wires are fitted to the extracted routed top
-# of release-02. Over the 44,873 pins with more than 50 ps of routed slew at
-# SS, the routed slew was 1.20 times the estimate at the median (1.72 at the
-# 90th percentile) with the M4 to M7 layer average, 1.12 with the platform's
-# signal values, and 1.04 with these, which count the vias and detours that a
-# bus takes between its pins and M4 to M7.
-set_wire_rc -signal -resistance 0.040 -capacitance 0.190
+# The platform's signal wire RC is an average over blocks whose nets mostly
+# stay on M2 and M3. At the top almost every long net is a bus on M4 to M7,
+# so placement estimates take those layers instead. Values fitted to the
+# routed slew of release-02 (0.040 kohm/um, 0.190 fF/um) overstated those
+# buses, and placement repair grew the top by 26,494 cells (oqs-27).
+set_wire_rc -signal -layers {M4 M5 M6 M7}
 
 # The platform gives M8 and M9 no resistance, which stops the grid checks
 # (PSM-0021), so they get the extraction rules' values.

@@ -56,10 +56,7 @@ set oqs_arbiter_cells {^u_arbiter\.}
 set oqs_arbiter_width 240.0
 set oqs_place_density 0.35
 set oqs_setup_margin 0
-# Repair before routing aims a fifth under the slew and capacitance limits,
-# because the routed slew exceeded the fitted estimate by up to 1.18 times on
-# three pins in four (release-02).
-set oqs_slew_margin 20
+set oqs_slew_margin 10
 set oqs_repair_iterations 1500
 set oqs_port_buffer BUFx4_ASAP7_75t_R
 set oqs_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_SL}

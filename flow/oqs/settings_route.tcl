@@ -4,10 +4,10 @@ set oqs_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t
 set oqs_clock_cluster_size 24
 set oqs_clock_cluster_diameter 40
 set oqs_clock_trunk_layers M6-M7
-# Hold at FF fell from the 15 ps that the tree stage repaired to on placement
-# estimates to -22.8 ps at sign-off once routed (release-02), so the tree
-# stage aims 40 ps over.
-set oqs_hold_margin 40
+# A margin of 40 ps took 15,030 hold buffers, some of them on the flow
+# tables' address pins, and the last setup pass then removed 1,262 buffers
+# again (oqs-27).
+set oqs_hold_margin 15
 
 # spine
 set oqs_clock_spine_root BUFx24_ASAP7_75t_SL
