@@ -66,3 +66,6 @@ release-02-release-1.0,final (extracted),-770.0,-187833.1,-34.7,,0,167951
 release-02-release-1.0,sign-off (stopped before drc ended),-770.0,,-22.8,,,167951
 oqs-28-eco-probe,ECO A on release-02 (slew+setup+hold; repair estimate; route stopped),-285.1,-61480.7,2.3,,,
 oqs-28-eco-probe,ECO B on release-02 (hold only; repair estimate; detailed route stopped),-770.0,-192206.8,10.0,,,
+oqs-27-register-pipeline-top,placement (fitted wire estimates),-113.9,-9828.6,,,,169386
+oqs-27-register-pipeline-top,clock tree (hold margin 40 ps),-149.7,-43508.7,-118.1,,,170482
+oqs-27-register-pipeline-top,global route (stopped: GRT-0116),,,,46,,
