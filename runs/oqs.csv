@@ -69,3 +69,7 @@ oqs-28-eco-probe,ECO B on release-02 (hold only; repair estimate; detailed route
 oqs-27-register-pipeline-top,placement (fitted wire estimates),-113.9,-9828.6,,,,169386
 oqs-27-register-pipeline-top,clock tree (hold margin 40 ps),-149.7,-43508.7,-118.1,,,170482
 oqs-27-register-pipeline-top,global route (stopped: GRT-0116),,,,46,,
+oqs-29-register-pipeline-placed,placement,0.0,0.0,,,,167363
+oqs-29-register-pipeline-placed,placement (trial global route),-380.4,-54249.6,,,,167363
+oqs-29-register-pipeline-placed,clock tree,-28.2,-217.9,-25.6,,,167960
+oqs-29-register-pipeline-placed,global route,-1475.3,-146113.0,-30.3,0,,168021
