@@ -1317,7 +1317,11 @@ view), so on the way back from the second partition a chain takes a top
 flip-flop every 300 um along the north strip. A lockup latch on ``core_clk``
 stands wherever a chain passes from one clock tree to another, three in each of
 chains 0 to 3, and is placed by the next scan input, so that the skew between
-the trees meets half a cycle of hold margin. Chains 4 to 6 each take every
+the trees meets half a cycle of hold margin. The tree builder hangs the
+latches on upper nets of the drop trees, one of them 156 um from its driver
+with 259.4 ps of clock slew in release-02, so the tree stage moves each to the
+nearest leaf buffer of an ungated drop tree, through a buffer half way where
+that is over 40 um (oqs-27, oqs-29). Chains 4 to 6 each take every
 third of the remaining flip-flops of each strip, out along the strip on every
 other one of them and back on the rest, first in the south strip and then in
 the north.

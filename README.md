@@ -36,17 +36,22 @@ Release 1.0 is commit bde1304. Its figures come from one run of `make -j2 signof
 | SLVT share | at most 25% at each level | 0.0% in `egq`, 0.7% in `oqs` (`make report-vt-egq report-vt-oqs`) |
 | clock-trunk layers | M5-M6 in `egq`, M6-M7 in `oqs`, apart from pin access | `egq` 292 violations, 866.3 um of 6,803.2 um on M2 to M4, 301.9 um of it pin access; `oqs` 73 violations, 309.1 um of 10,930.1 um on M2 to M5, 137.3 um of it pin access (`make report-trunk`) |
 | scan shift through every chain | all chains shift | pass: 2 chains of 2,609 flops in `egq`; 8 chains of 24,560 flops at the top, four of them through the partitions (`make check-scan-shift-egq check-scan-shift-oqs`) |
-| four-state simulation after reset | no control output unknown | pass on the synthesized netlists of both levels (`make check-four-state`) |
+| four-state simulation after reset | no control output unknown | pass on the synthesized netlists of both levels (`make check-four-state`), and on release-02's routed netlists when run again on main (114a937) |
 | floorplan checks | all rules pass | `egq` 8 of 8; `oqs` 7 of 8, the aspect rule failing at 4.28:1 against about 5:1 (`make check-floorplan-egq check-floorplan-oqs`) |
 | partition views against the routed partition | within 2 ps | fail: the earliest clock-to-output is not modelled, 1,078 values beyond 2 ps at SS (`make check-views`) |
 
 ## Since release 1.0
 
-Main has moved on from release 1.0 in the RTL and the bench, and no layout carries these changes yet:
+Main has moved on from release 1.0 in the RTL, the bench and the top's flow. No routed layout carries these changes yet, so the table above stays release-02's.
 
 - bench-02 added core resets shorter than one `hclk` cycle to `test=core_reset`, and release 1.0's RTL fails them: `STATUS.CORE_READY` reads 1 again for one `hclk` cycle during the flow-table clear. rtl-04 (178d73d) launches the core-ready level from a flop of its own, cleared at once by `core_rst_n`, and the run passes at both levels.
 - rtl-05 (845528d) pipelines the register block, whose read and write paths cross `u_egq1` and are the top's worst setup paths in release-02. Register writes now take 2 core cycles and reads 3.
 - bench-03 (2ab2815) adds pairs of cells in consecutive slots to `test=latency`, which kills partition mutant 28 that rtl-04's shift of the traffic had let survive.
+- The top's tree stage moves each scan lockup latch to the nearest leaf buffer of an ungated drop tree, through a buffer half way where that is over 40 um (04e3bbf), since the tree builder had hung them on upper nets up to 156 um from their driver. The route stage uses one test of a trunk net, the trunk-layer report's, for both its strap-crossing move and its trunk rule (e61fffc), and repairs hold once more after its slew pass (e23cc8b).
+- The four-state check now runs on the routed netlists where they exist, and passes on release-02's (114a937). `make report-slew-estimate` compares a routed level's slew with its placement estimate.
+- oqs-27 built the top on main's RTL with signal wire estimates fitted to release-02's extraction and a 40 ps hold margin in the tree stage. Both cost more than they gave before routing (26,494 more cells, 15,030 hold buffers, setup -149.7 ps and hold -118.1 ps after the tree on the estimate), and the global route stopped with 46 overflow at the south centre, so both were taken back (a00483c).
+- oqs-29 built the top again on main's RTL with release-02's estimates. It places with every endpoint met on its estimate and routes globally without overflow, but at the global route it reads -1,475.3 ps from `u_regs.command_addr[2]` into `u_regs.credit_value[0]`: placement put rtl-05's new read stage of the credit limits on the other side of `u_egq1` from its mux, so the path crosses the partition twice. `credit_value` needs to stand in the south strip with the credit limits. The run was left at its global route.
+- oqs-28 tried an ECO round on release-02's routed top with an incremental route. The detailed route explodes once untouched nets keep their wires (1.59 million violations at 30% of the first pass), as in the partition's egq-21 and egq-23, so the round needs a full detailed route and stays off (`OQS_ECO=0`).
 - Probes of the partition that were not taken: slew repair aimed at 55% of the limit (egq-29), the whole trunk routed first on M5-M6 (egq-30), and slew and hold repair with an incremental global route on the routed partition (egq-31).
 
 With these, both levels pass `signoff run --only lock,design,bench,mutants,coverage` (rtl-05, bench-03), and the synthesized top passes its early sign-off.
@@ -68,7 +73,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of b6d7cda (release 1.0's route-stage change with rtl-04, rtl-05 and bench-03 on top) and an empty HOME passed all nine steps in 24 minutes; one on 70c2ed9 took 28.5 minutes on a machine loaded with the release run. Later commits change only the README.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 37e1e9f and an empty HOME passed all nine steps in about 27 minutes beside a run of the top's flow, as did runs on 46af0c8 and e23cc8b (22 and 24 minutes). Later commits change only the README, the run records and the pending rows.
 
 ## Build
 
@@ -80,13 +85,13 @@ It runs the function checks of both levels with mutants and coverage (`signoff r
     make oqs-place        # the top on the partition's abstract (EGQ_ABSTRACT_SOURCE=3_place or 4_cts before the partition is routed)
     make oqs-route        # the top's clock tree, global and detailed route
     make oqs-final        # the top's final database, netlist, SPEF and GDS with the partition's GDS merged
-    make egq-eco oqs-eco  # repair on the extracted routed level, then a route; the partition's final stage takes its round with EGQ_ECO=1 (egq-23)
+    make egq-eco oqs-eco  # repair on the extracted routed level, then a route; the final stages take the round with EGQ_ECO=1 and OQS_ECO=1 (egq-23, oqs-28)
     make handoff          # GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode for each level, in build/handoff
     make signoff          # both levels to GDS, the sign-off command and the project's own checks
 
 Each stage writes a database under `build/` and is redone when the content of its inputs changes. Run records are in `runs/`, one table for each level (`runs/egq.csv`, `runs/oqs.csv`), the sign-off figures in `runs/signoff.csv`, a short record of each run that decided something, the clock-trunk layer report of the release run (`runs/release-02-trunk-layers.txt`) and the worst setup paths of earlier sign-off runs (`runs/egq-25-worst-setup.txt`, `runs/oqs-20-worst-setup.txt`).
 
-The project's own checks (`make own-checks`, which `make signoff` runs after both levels): `make check-floorplan-egq check-floorplan-oqs` (utilization with a window for the placed and one for the routed partition, the top's aspect ratio, keep-outs, pin sides, macro orientation, layers, chains, scan enable), `make check-scan-shift-egq check-scan-shift-oqs`, `make check-four-state`, `make report-trunk` (clock-trunk layers of both levels), `make report-vt-egq report-vt-oqs` (SLVT share and utilization), `make report-clock` (flat skew and insertion delay), `make report-flat-timing` and `make check-views` (the partition's slow and fast views against the routed partition). `make check-handoff-sdc` reads each hand-off SDC into a fresh session on the delivered netlist and SPEF and compares the worst slacks with sign-off's. Each has a self-test that feeds it a bad input (`make check-floorplan-selftest check-selftest-sims report-selftest`, `tests/cases/handoff_sdc_selftest.sh`). The floorplan self-test (with a placed partition lifted to 53% for the stage windows), the simulation, trunk-layer, Vt and hand-off SDC self-tests were seen to fail their bad inputs; the aspect rule fails on the top's own 4.28:1 outline. The view check's self-test shifts one setup value and one clock-to-output arc of the slow view and saw both fail (handoff-03). The clock and flat-timing self-tests feed only missing files; both scripts were seen to fail on the routed partition of egq-14, whose insertion, skew, setup and hold were over their limits.
+The project's own checks (`make own-checks`, which `make signoff` runs after both levels): `make check-floorplan-egq check-floorplan-oqs` (utilization with a window for the placed and one for the routed partition, the top's aspect ratio, keep-outs, pin sides, macro orientation, layers, chains, scan enable), `make check-scan-shift-egq check-scan-shift-oqs`, `make check-four-state`, `make report-trunk` (clock-trunk layers of both levels), `make report-vt-egq report-vt-oqs` (SLVT share and utilization), `make report-clock` (flat skew and insertion delay), `make report-flat-timing` and `make check-views` (the partition's slow and fast views against the routed partition). `make report-slew-estimate SLEW_LEVEL=egq|oqs` compares a routed level's slew with its placement estimate, with the stage's own wire values or those given in `SLEW_WIRE_RC`. `make check-handoff-sdc` reads each hand-off SDC into a fresh session on the delivered netlist and SPEF and compares the worst slacks with sign-off's. Each has a self-test that feeds it a bad input (`make check-floorplan-selftest check-selftest-sims report-selftest`, `tests/cases/handoff_sdc_selftest.sh`). The floorplan self-test (with a placed partition lifted to 53% for the stage windows), the simulation, trunk-layer, Vt and hand-off SDC self-tests were seen to fail their bad inputs; the aspect rule fails on the top's own 4.28:1 outline. The view check's self-test shifts one setup value and one clock-to-output arc of the slow view and saw both fail (handoff-03). The clock and flat-timing self-tests feed only missing files; both scripts were seen to fail on the routed partition of egq-14, whose insertion, skew, setup and hold were over their limits.
 
 ## Tools
 
@@ -103,7 +108,7 @@ The project's own checks (`make own-checks`, which `make signoff` runs after bot
 - Self-checking testbench of twelve runs, passing on both levels on RTL and on the synthesized and routed netlists, with 100% line and branch coverage and the mutant bars met (release-02; on main rtl-05 and bench-03).
 - Both levels route without violation from one `make signoff` in an empty build folder, and the partition's sign-off passes DRC, LVS, IR drop, power, gate-level simulation, equivalence, the RTL comparison, structure, crossings, clocks, sdc and the function checks (release-02).
 - The top's sign-off passes routing, LVS, IR drop, gate-level simulation, equivalence, the RTL comparison, structure, crossings, sdc, constraints, exceptions, power and the function checks with mutants (release-02).
-- Scan shift passes through every chain of both routed levels, the four-state simulation on both synthesized levels, and SLVT stays under 1% at each level (release-02).
+- Scan shift passes through every chain of both routed levels, the four-state simulation on the synthesized and on the routed netlists of both levels, and SLVT stays under 1% at each level (release-02).
 - The partition's outline sized on the routed design at 52% (264 x 151.2 um), routed at 51.6%, inside the die-area goal (release-02).
 - The partition's abstract carries derated setup and hold values, one corner a session and without driving cells (handoff-02, handoff-03). The hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, and a stand-alone SDC for `func` and `shift`) build with `make handoff`, and `make check-handoff-sdc` reads each SDC into a fresh session on the delivered netlist and SPEF and agrees with sign-off's worst setup and hold within 1.1 ps at both levels, in both modes at SS and FF (release-02).
 - The top's egress arbiter stands in the south strip, every scan chain starts and ends on a top flop by its port, the wires between the strips cross the partitions on M7, the spine's trunk is routed first on M6-M7, and cells on trunk nets are kept off strap crossings (oqs-21, oqs-22, oqs-23, release-02).
@@ -114,7 +119,7 @@ The project's own checks (`make own-checks`, which `make signoff` runs after bot
 
 Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, apart from the short core reset, which main has fixed.
 
-- Top setup: -770.0 ps at SS on 870 endpoints, and -102.8 ps on the output `scan_out[6]`, worst into `u_regs.register_value_q[0]` (release-02). The register read and write paths cross `u_egq1`, and one of their repeaters drives 64.8 fF at the global route, about 370 um of wire at the estimate's capacitance, whose load sees 1.11 ns of slew after routing; rtl-05 adds the register stages, not yet laid out.
+- Top setup: -770.0 ps at SS on 870 endpoints, and -102.8 ps on the output `scan_out[6]`, worst into `u_regs.register_value_q[0]` (release-02). The register read and write paths cross `u_egq1`, and one of their repeaters drives 64.8 fF at the global route, about 370 um of wire at the estimate's capacitance, whose load sees 1.11 ns of slew after routing. rtl-05 adds register stages, but on main's RTL the global route reads -1,475.3 ps from `u_regs.command_addr[2]` into `u_regs.credit_value[0]`, because placement put the credit limits' new read stage across `u_egq1` from its mux, and the placement's trial global route reads -130.4 ps on the arbiter's outstanding and pending counts (oqs-29).
 - Top hold: -22.8 ps at FF on 59 endpoints (release-02). Flat timing across both levels reads -66.8 ps at FF, and no timing repair runs after routing.
 - Partition setup and hold: -101.8 ps at SS on the scheduler's deficits into the read metadata, and -19.7 ps at FF on scan links into port 3's link FIFO, whose gates are the routed tree's latest leaves (release-02, as egq-25).
 - Slew: 3,052 data pins over 80 ps in the partition, repeater nets that the route takes round the bank columns (egq-26); 4,753 at the top, the worst on the register read path. Three probes of the partition's slew failed (egq-26, egq-29, egq-31), and no repair runs on the routed levels.
@@ -124,4 +129,5 @@ Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, 
 - The partition's views carry only the latest clock-to-output, so hold through the partitions' outputs reads up to 30 ps optimistic at the top (`make check-views`); flat timing covers it.
 - Release 1.0's RTL fails `test=core_reset` with core resets shorter than one `hclk` cycle (bench-02); main fixes it (rtl-04).
 - The top's sign-off has not reached a verdict: the release run was stopped with its DRC through 88 of 578 windows in 64 minutes on four cores, about seven hours at that rate, and its level and goal checks not reached. DRC has not been run to its end on a routed top since oqs-12.
-- The top's clock slew is 259.4 ps at TT on the clock pin of one scan lockup latch, against 60 ps (release-02).
+- The top's clock slew is 259.4 ps at TT on the clock pin of one scan lockup latch, against 60 ps (release-02). The tree stage now moves every lockup latch next to a leaf buffer (04e3bbf), which no routed top carries yet.
+- A repair round on the routed top needs a full detailed route, since the router's incremental mode explodes once untouched nets keep their wires (oqs-28).
