@@ -58,4 +58,5 @@ top's round can only be routed as egq-23's variant B was: every wire
 destroyed and every net's guides kept, which is a full detailed route of the
 top (69 minutes in release-02). Not run: that route, extraction after the
 round and sign-off. The final stage therefore keeps reading the detailed
-route's database (``OQS_ECO=0``).
+route's database (``OQS_ECO=0``), and the stage now destroys every wire
+after its incremental global route, keeping the guides (not run since).

@@ -45,8 +45,8 @@ eco_report "before repair, extracted" $summary
 
 # repair
 # The global router takes the routed nets' guides as its starting state, so
-# that only the nets that repair touches are routed again, within the room the
-# others leave. Those nets lose their wires; every other net keeps its wires.
+# that only the nets that repair touches get new guides, within the room the
+# others leave.
 set_routing_layers -signal $oqs_global_route_layers -clock $oqs_clock_trunk_layers
 set_global_routing_layer_adjustment $oqs_signal_layers $oqs_layer_adjustment
 set_global_routing_layer_adjustment $oqs_global_route_closed 1.0
@@ -87,6 +87,15 @@ foreach net $reroute {
 }
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 write_db $results/5_3_eco_grt.odb
+
+# Every other wire is destroyed too, while its net keeps its guides, because
+# the detailed router's violations grew past 1.5 million when the untouched
+# nets kept their wires (oqs-28, as egq-21 and egq-23 in the partition).
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 detailed_route \
   -output_drc $reports/5_3_eco_drc.rpt \

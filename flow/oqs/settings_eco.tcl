@@ -7,5 +7,4 @@ set oqs_eco_hold_margin 10
 # that no data-path change recovers.
 set oqs_eco_setup_tns 100
 set oqs_eco_setup_iterations 300
-set oqs_eco_congestion_iterations 10
 set oqs_eco_route_iterations 20
