@@ -1,10 +1,11 @@
 # Slew of every pin over 30 ps on a routed database, once on placement
 # estimates with the signal wire values given in SLEW_WIRE_RC (empty for the
 # stage's own) and once on the extracted parasitics, for scripts/slew_ratio.py.
-source [file join [file dirname [file normalize [info script]]] .. flow common stage.tcl]
+set flow [file join [file dirname [file normalize [info script]]] .. flow]
 set level $::env(SLEW_LEVEL)
-source [file join [file dirname [file normalize [info script]]] .. flow $level settings.tcl]
-source [file join [file dirname [file normalize [info script]]] .. flow $level settings_route.tcl]
+source [file join $flow common stage.tcl]
+source [file join $flow $level settings.tcl]
+source [file join $flow $level settings_route.tcl]
 
 load_stage $::env(RESULTS_DIR)/6_final.odb slow
 set ::clock_tree_built 1

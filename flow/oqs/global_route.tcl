@@ -29,8 +29,8 @@ repair_design -slew_margin $oqs_slew_margin -cap_margin $oqs_slew_margin
 # hold once more
 # The tree stage's last setup pass may remove hold buffers (1,262 buffers in
 # oqs-27, which left FF hold at -118.1 ps on its estimate), so hold is repaired
-# again after the slew pass, to the margin that release-02 used.
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+# again after the slew pass, to the tree stage's margin.
+repair_timing -hold -hold_margin $oqs_hold_margin -allow_setup_violations
 
 # trunk pins clear of strap crossings
 # Where an M6 and an M7 strap pair cross, a gcell has no track on either
