@@ -92,3 +92,9 @@ the mux that feeds it, and rtl-05's stage only helps once ``credit_value``
 stands in the south strip with the credit limits (a placement rule, as the
 arbiter's) and only the select crosses. Not run: that change, the detailed
 route, extraction and sign-off; the run was left at its global route.
+
+``doc/images/oqs29_placed.png`` is the placement stage's own picture
+(``flow/oqs/place.tcl``, ``save_image``, reduced to 1,200 pixels with
+ImageMagick): cell density over the four partitions, densest in the north
+strip round the flow-table macros and in the south strip under the centre.
+No routed picture exists for oqs-27 or oqs-29.
