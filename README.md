@@ -73,7 +73,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 37e1e9f and an empty HOME passed all nine steps in about 27 minutes beside a run of the top's flow, as did runs on 46af0c8 and e23cc8b (22 and 24 minutes). Later commits change only the README, the run records and the pending rows.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b and 37e1e9f (22 to 27 minutes, some beside a run of the top's flow). Later commits change only the README.
 
 ## Build
 
