@@ -168,9 +168,22 @@ if {[file exists $wide_report] && [file size $wide_report] > 0} {
 }
 set_routing_layers -signal $oqs_global_route_layers -clock $oqs_clock_trunk_layers
 
+# nets between the strips
+# They run over the partitions on M7 only when routed alone (oqs-29), so
+# they are routed next, on the signal layers, with the trunk's room kept.
+source [file join [file dirname [file normalize [info script]]] crossing_nets.tcl]
+source $common/first_nets.tcl
+set crossing_report $reports/5_1_crossing_congestion.rpt
+file delete $crossing_report
+route_nets_first [crossing_nets $oqs_partition_master] {M7} $crossing_report
+if {[file exists $crossing_report] && [file size $crossing_report] > 0} {
+  error "nets between the strips short of room, see $crossing_report"
+}
+
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 release_wide_nets
+release_first_nets
 foreach net $trunk_nets {
   $net setNonDefaultRule NULL
 }

@@ -69,7 +69,7 @@ $(OQS_DIR)/stamps/cts.sum: FORCE
 	@$(call oqs_stamp,flow/oqs/cts.tcl flow/oqs/clock_spine.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/grt.sum: FORCE
-	@$(call oqs_stamp,flow/oqs/global_route.tcl flow/common/wide_nets.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
+	@$(call oqs_stamp,flow/oqs/global_route.tcl flow/common/wide_nets.tcl flow/oqs/crossing_nets.tcl flow/common/first_nets.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/route.sum: FORCE
 	@$(call oqs_stamp,flow/oqs/detail_route.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
