@@ -88,17 +88,10 @@ set groups [list [hold_in_region west_end [named $oqs_west_end_cells] \
 # the egress register, its OR chains and the egress pins' buffers. The region
 # takes the logic in front of the arbiter's registers too, which it would
 # otherwise keep out.
-# The register block's read stages of south-strip registers go with it: the
-# credit limits' read register and its 16-to-1 mux, which placement had put in
-# the north strip with the rest of the register block, so that the select
-# crossed u_egq1 to the mux and the mux's output crossed back in one cycle
-# (-1,475.3 ps at global route, oqs-29). Held here, only the registered
-# select goes south and only the registered value goes north.
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set half [expr {[ord::microns_to_dbu $oqs_arbiter_width] / 2}]
 set strip [ord::microns_to_dbu $oqs_south_strip]
-set south_cells [concat [named $oqs_arbiter_cells] [named $oqs_south_read_cells]]
-lappend groups [hold_in_region south_arbiter [fan_in_cone $south_cells] \
+lappend groups [hold_in_region south_arbiter [fan_in_cone [named $oqs_arbiter_cells]] \
   [expr {$centre - $half}] [expr {$strip / 2}] [expr {$centre + $half}] $strip]
 
 # Timing-driven, not routability-driven: the routability mode inflated the

@@ -53,8 +53,6 @@ set oqs_scan_hop 300.0
 # placement
 set oqs_west_end_cells {^u_ahb\.|_sync\.}
 set oqs_arbiter_cells {^u_arbiter\.}
-# read stages of registers that stand in the south strip (the credit limits)
-set oqs_south_read_cells {^u_regs\.credit_value}
 set oqs_arbiter_width 240.0
 set oqs_place_density 0.35
 set oqs_setup_margin 0
