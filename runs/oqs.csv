@@ -73,3 +73,12 @@ oqs-29-register-pipeline-placed,placement,0.0,0.0,,,,167363
 oqs-29-register-pipeline-placed,placement (trial global route),-380.4,-54249.6,,,,167363
 oqs-29-register-pipeline-placed,clock tree,-28.2,-217.9,-25.6,,,167960
 oqs-29-register-pipeline-placed,global route,-1475.3,-146113.0,-30.3,0,,168021
+oqs-30-credit-read-south,placement,0.0,0.0,,,,167393
+oqs-30-credit-read-south,placement (trial global route),-233.0,-49785.0,,,,167393
+oqs-30-credit-read-south,clock tree,-24.8,-371.4,-14.1,,,168010
+oqs-30-credit-read-south,global route,-519.9,-17235.5,-23.7,0,,168053
+oqs-31-crossing-nets-first,global route (probe on oqs-29's tree: nets between the strips first),-241.8,-11229.9,-12.7,0,,
+oqs-31-crossing-nets-first,global route,-271.2,-11606.2,-12.7,0,,168021
+oqs-31-crossing-nets-first,detailed route,,,,,0,168021
+oqs-31-crossing-nets-first,final (extracted),-329.9,-60974.1,-29.3,,,168021
+oqs-31-crossing-nets-first,sign-off timing checks (SS setup; FF hold),-329.9,,-13.5,,,168021

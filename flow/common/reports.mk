@@ -104,10 +104,12 @@ report-selftest:
 	done; \
 	exit $$status
 
-# picture of the routed top for the README, reduced for the page
+# picture of the routed top for the README, reduced for the page; a run's own
+# picture goes to PICTURE_OUT
+PICTURE_OUT ?= doc/images/oqs_routed.png
 .PHONY: picture-oqs
 picture-oqs:
 	mkdir -p build/reports
 	PICTURE_DB=$(abspath $(OQS_BUILD))/6_final.odb PICTURE_PNG=$(abspath build/reports/oqs_routed_full.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/routed_picture.tcl
-	convert build/reports/oqs_routed_full.png -resize 1200x -colors 32 doc/images/oqs_routed.png
+	convert build/reports/oqs_routed_full.png -resize 1200x -colors 32 $(PICTURE_OUT)
