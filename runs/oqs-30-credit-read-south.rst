@@ -79,7 +79,7 @@ to 11.4 times their half perimeter; over all signal nets longer than 10 um,
 1,284 ran more than twice theirs (oqs-29: 1,112).
 
 oqs-31 routed oqs-29's placement, without this rule, with the same global
-route and read -241.8 ps there, so the rule was taken back (1293646). The
+route and read -241.8 ps there, so the rule was taken back (44ed458). The
 credit path's double crossing remains (oqs-31), and a copy of the select
 registered in the south strip, which keeps the mux out of the region, is the
 other way that the read stage can be kept from crossing twice; it was not

@@ -49,7 +49,7 @@ Probe and run
 
 The change was first run as a probe on oqs-29's tree database, with a
 version of the script that kept no M7 track, and then as the route stage of
-this run: main at 1293646, which is oqs-29's flow with this change, so that
+this run: main at 44ed458, which is oqs-29's flow with this change, so that
 the databases of oqs-29 up to the tree stage were taken over unchanged and
 ``make oqs-grt`` ran the route stage alone on four threads.
 

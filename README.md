@@ -42,9 +42,9 @@ Release 1.0 is commit bde1304. Its figures come from one run of `make -j2 signof
 
 ## Since release 1.0
 
-Main has moved on from release 1.0 in the RTL, the bench and the top's flow. The table above stays release-02's; oqs-31 has routed the top on main's RTL and flow at 1293646, on release-02's partition, and ran sign-off's timing checks on it (`signoff run --only`, not a whole run):
+Main has moved on from release 1.0 in the RTL, the bench and the top's flow. The table above stays release-02's; oqs-31 has routed the top on main's RTL and flow at 44ed458, on release-02's partition, and ran sign-off's timing checks on it (`signoff run --only`, not a whole run):
 
-| target | limit | measured in oqs-31 (commit 1293646, release-02's partition) |
+| target | limit | measured in oqs-31 (commit 44ed458, release-02's partition) |
 |---|---|---|
 | setup at SS, `oqs` | met | -329.9 ps, 645 of 9,984 endpoints, `u_regs.command_addr[3]` to `u_regs.credit_value[4]` across `u_egq1` and back; met at TT (+44.6 ps) and FF (+141.6 ps); output setup -83.7 ps on `scan_out[3]` (7 of 585) |
 | hold, `oqs` | met at every corner | -13.5 ps at FF (78 endpoints); met at SS (+18.7 ps) and TT (+7.2 ps) |
@@ -62,7 +62,7 @@ Main has moved on from release 1.0 in the RTL, the bench and the top's flow. The
 - The four-state check now runs on the routed netlists where they exist, and passes on release-02's (114a937). `make report-slew-estimate` compares a routed level's slew with its placement estimate.
 - oqs-27 built the top on main's RTL with signal wire estimates fitted to release-02's extraction and a 40 ps hold margin in the tree stage. Both cost more than they gave before routing (26,494 more cells, 15,030 hold buffers, setup -149.7 ps and hold -118.1 ps after the tree on the estimate), and the global route stopped with 46 overflow at the south centre, so both were taken back (a00483c).
 - oqs-29 built the top again on main's RTL with release-02's estimates. It places with every endpoint met on its estimate and routes globally without overflow, but at the global route it reads -1,475.3 ps from `u_regs.command_addr[2]` into `u_regs.credit_value[0]`: placement put rtl-05's new read stage of the credit limits on the other side of `u_egq1` from its mux, so the path crosses the partition twice. `credit_value` needs to stand in the south strip with the credit limits. The run was left at its global route.
-- oqs-30 held the credit limits' read stage in the south strip with the arbiter. It took the credit path out of the worst list but filled the south strip's centre, where the global route then needed 49 minutes and sent the partitions' `dq_data` nets round the strips, up to 11 times their length (-519.9 ps at global route), so it was taken back (1293646).
+- oqs-30 held the credit limits' read stage in the south strip with the arbiter. It took the credit path out of the worst list but filled the south strip's centre, where the global route then needed 49 minutes and sent the partitions' `dq_data` nets round the strips, up to 11 times their length (-519.9 ps at global route), so it was taken back (44ed458).
 - The top's route stage routes the 90 nets between the strips first and alone, and keeps their M7 tracks in the main route (a59c806): among the strips' other nets the global router had sent 32 of them down the channels, over 1.5 times their length (oqs-29), alone they run straight over the partitions. On oqs-29's placement the global route went from -1,475.3 ps to -271.2 ps, and oqs-31 routed that placement to sign-off's timing checks, in the table above.
 - oqs-28 tried an ECO round on release-02's routed top with an incremental route. The detailed route explodes once untouched nets keep their wires (1.59 million violations at 30% of the first pass), as in the partition's egq-21 and egq-23, so the round needs a full detailed route and stays off (`OQS_ECO=0`).
 - Probes of the partition that were not taken: slew repair aimed at 55% of the limit (egq-29), the whole trunk routed first on M5-M6 (egq-30), and slew and hold repair with an incremental global route on the routed partition (egq-31).
