@@ -270,7 +270,11 @@ placed near their users in the other, and a wire between the strips crosses
 fit. At the global route of the release run's placement of the top at 9e0d82d
 the read missed by 310.0 ps into ``register_value_q`` and the write by 253.7 ps
 into ``credit_limit`` (rtl-05). The command sequence is therefore cut so that no
-cycle holds more than one such wire and a few gates.
+cycle holds more than one such wire and a few gates. The credit limits' read,
+with its mux beside the limits and ``credit_value`` placed back in the strip of
+the command registers, still held the wire twice in one cycle and missed by
+329.9 ps at SS after routing (oqs-31), so its mux is selected by a copy of the
+index that loads a cycle earlier, and a read takes one cycle more (rtl-06).
 
 .. list-table::
    :header-rows: 1
@@ -281,12 +285,15 @@ cycle holds more than one such wire and a few gates.
    * - ``CMD_EXEC``
      - The address is decoded. A write registers the strobe of its group
        (``write_ctrl``, ``write_thresh``, ``write_quantum`` or ``write_credit``),
-       the register index and the data. Every read group selects its value by
-       its own mux beside its registers (``credit_value`` takes one of the 16
-       limits by ``command_addr[5:2]``)
+       the register index and the data. Every read group but the credit
+       limits selects its value by its own mux beside its registers, and
+       ``credit_index`` loads ``command_addr[5:2]``
    * - ``CMD_WRITE``
      - the addressed register loads from the write stage, and the acknowledge
        rises
+   * - ``CMD_FETCH``
+     - ``credit_value`` takes one of the 16 credit limits by ``credit_index``,
+       beside the limits in the other strip (rtl-06)
    * - ``CMD_SELECT``
      - the group values are merged by the decoded address into
        ``register_value_q``
@@ -317,7 +324,7 @@ in ``CMD_READ`` from ``register_value_q``, so that wire too starts at a register
    * - register write (``CTRL``, ``THRESH``, ``QUANTUM``, ``CREDIT``, read-only and reserved addresses)
      - 2
    * - register read
-     - 3
+     - 4
    * - flow-table write
      - 2 to 18, waiting for slot 16
    * - flow-table read
@@ -877,8 +884,12 @@ The ``hclk`` domain uses ``hresetn`` directly as a synchronous reset, because AH
 releases it synchronously, so the first transfer after its release is taken.
 
 The core-ready level starts at one ``core_clk`` flip-flop at the top,
-``ready_level``, which ``core_rst_n`` clears at once and which otherwise loads
-``table_ready`` AND ``reset_sync_n`` AND ``reset_lookup_n``. Its output goes
+``ready_level``, which the reset synchronizer's output ``reset_sync_n`` clears
+at once and which otherwise loads ``table_ready`` AND ``reset_sync_n`` AND
+``reset_lookup_n``. ``core_rst_n`` clears ``reset_sync_n`` at once, so it clears
+the level at once too, while the raw reset reaches only synchronizer stages, as
+sign-off's reset scheme asks (rtl-06: cleared by ``core_rst_n`` itself, the flop
+read as a first stage that fed the ``hclk`` domain). Its output goes
 straight into a two-stage ``hclk`` synchronizer that ``core_rst_n`` also clears at
 once, so the level is set only through those two stages when the core has left
 reset and cleared the flow table. The lookup's synchronous reset clears
@@ -890,10 +901,12 @@ the first edge after it. Then ``reset_sync_n`` is low before edges E and E+1,
 ``reset_lookup_n`` before E+2 and E+3, and ``table_ready`` before E+3 and every
 later edge until the clear ends, so ``ready_level`` loads 0 at every edge from the
 fall to the end of the clear, however short the pulse. An edge that comes too soon
-after the fall for the pipeline to take it still finds ``core_rst_n`` low, which
-holds the flip-flop cleared. Its input is also 0 whenever ``core_rst_n`` is
-released, because the reset synchronizer is still cleared then, so the release of
-its clear can't leave it at 1. It has no scan twin and stays off the chains, like
+after the fall for the pipeline to take it still finds ``reset_sync_n`` low,
+which holds the flip-flop cleared. ``reset_sync_n`` rises at a ``core_clk`` edge
+two edges after ``core_rst_n`` is released, so the release of the flop's clear is
+timed as any synchronous signal's, and the flop's input is still 0 at that edge,
+because ``reset_lookup_n`` is low for two edges more, so the release can't leave it
+at 1. It has no scan twin and stays off the chains, like
 the synchronizers. After the clear ``ready_level`` rises one cycle after
 ``table_ready``.
 

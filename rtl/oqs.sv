@@ -170,9 +170,11 @@ module oqs
   // core-ready level
   // The reset pipeline holds this flop low until the lookup's reset has cleared
   // table_ready, because a core reset shorter than a cycle would otherwise pass the
-  // old value to hclk. core_rst_n clears it at once, so it is left out of scan.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  // old value to hclk. The reset synchronizer's output, which core_rst_n clears at
+  // once, clears it at once too, so that the raw reset reaches synchronizer
+  // stages only; it is left out of scan.
+  always_ff @(posedge core_clk or negedge reset_sync_n) begin
+    if (!reset_sync_n)
       ready_level <= 1'b0;
     else
       ready_level <= table_ready & reset_sync_n & reset_lookup_n;

@@ -42,10 +42,11 @@ module oqs_regs
   output logic [15:0]                     cfg_data
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     CMD_IDLE,
     CMD_EXEC,
     CMD_WRITE,
+    CMD_FETCH,
     CMD_SELECT,
     CMD_READ,
     CMD_FLOW,
@@ -92,6 +93,7 @@ module oqs_regs
   logic [8:0]  admit_value;
   logic [8:0]  pause_value;
   logic [11:0] quantum_value;
+  logic [3:0]  credit_index;
   logic [11:0] credit_value;
   logic [31:0] counter_value;
   logic [8:0]  occupancy_value;
@@ -130,13 +132,20 @@ module oqs_regs
   assign select_flow    = (command_addr[15:12] == 4'h1);
 
   // The read is split in two muxes. Each group's value is registered beside its
-  // registers at the end of CMD_EXEC, and the groups meet in register_value_q at
-  // the end of CMD_SELECT, because the groups lie in both strips (rtl-05).
+  // registers, and the groups meet in register_value_q at the end of CMD_SELECT,
+  // because the groups lie in both strips (rtl-05). The credit limits lie in the
+  // other strip from the command registers, so their mux is selected by a copy of
+  // the index, credit_index, which loads at the end of CMD_EXEC and drives only that
+  // mux, and credit_value loads at the end of CMD_FETCH: no cycle of the read then
+  // carries the wire between the strips twice (rtl-06, oqs-31).
+  always_ff @(posedge clk)
+    credit_index <= command_addr[5:2];
+
   always_ff @(posedge clk) begin
     admit_value     <= admit_limit[command_addr[4:2]];
     pause_value     <= pause_limit[command_addr[4:2]];
     quantum_value   <= quantum[command_addr[4:2]];
-    credit_value    <= credit_limit[command_addr[5:2]];
+    credit_value    <= credit_limit[credit_index];
     occupancy_value <= occupancy[command_addr[3:2]];
     case (command_addr[3:2])
       2'd0:    counter_value <= count_in;
@@ -178,7 +187,9 @@ module oqs_regs
           else if (command_write)
             state <= CMD_WRITE;
           else
-            state <= CMD_SELECT;
+            state <= CMD_FETCH;
+        CMD_FETCH:
+          state <= CMD_SELECT;
         CMD_SELECT:
           state <= CMD_READ;
         CMD_WRITE, CMD_READ, CMD_FLOW_READ: begin

@@ -102,13 +102,6 @@ from = ["core_rst_n"]
 to = ["u_ahb.u_ready_sync.stage1", "u_ahb.u_ready_sync.q"]
 reason = "the core reset clears the core-ready level in the hclk domain at once; the level is set only through the two hclk stages"
 
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["core_rst_n"]
-to = ["ready_level"]
-reason = "the core reset clears the core_clk source of the core-ready level at once, together with its hclk synchronizer; the flop's input holds reset_sync_n, which is still low when core_rst_n is released, so the release can only leave it at 0"
-
 # core-ready level
 [[crossing]]
 scheme = "synchroniser"

@@ -37,8 +37,8 @@ set oqs_bus_pin_tracks 3
 
 # scan
 # Every flop is scanned but the synchronizers' stages and ready_level, the
-# source of the core-ready level, which core_rst_n clears at once and which
-# has no scan twin.
+# source of the core-ready level, which the reset synchronizer's output clears
+# at once and which has no scan twin.
 set oqs_scan_skip {(^|\.)u_\w+_sync\.|^ready_level\$}
 set oqs_scan_band 10.0
 set oqs_scan_enable_tile 20.0
@@ -53,6 +53,9 @@ set oqs_scan_hop 300.0
 # placement
 set oqs_west_end_cells {^u_ahb\.|_sync\.}
 set oqs_arbiter_cells {^u_arbiter\.}
+# the first registers of the core reset's copies, RESET_COPIES of them
+set oqs_reset_first_cells {^reset_early_n\[\d+\]\$_DFF_P_$}
+set oqs_reset_copies 14
 set oqs_arbiter_width 240.0
 set oqs_place_density 0.35
 set oqs_setup_margin 0
