@@ -90,14 +90,14 @@ reason = "the flops are swapped to scan flops and stitched into chains after syn
 # core reset
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["core_rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.q"]
 reason = "core_rst_n is asynchronous at the pin and clears sync_cell_clear at the west end at once; it is released through two core_clk stages and carried on by register stages"
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["core_rst_n"]
 to = ["u_ahb.u_ready_sync.stage1", "u_ahb.u_ready_sync.q"]
 reason = "the core reset clears the core-ready level in the hclk domain at once; the level is set only through the two hclk stages"
