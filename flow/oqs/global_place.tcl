@@ -110,6 +110,111 @@ foreach group $groups {
   odb::dbRegion_destroy $region
 }
 
+# reset copies
+# Each copy of the core reset passes two registers on its way from the
+# synchronizer in the west end to its unit. Wirelength is the same wherever the
+# first register lies between its two neighbours, and timing-driven placement
+# left some beside the second, so that the first hop ran most of the die's
+# width: u_reset_sync.q to reset_early_n[10] read -293.5 ps at SS (oqs-31).
+# The first register of each copy is moved halfway along the path from the
+# synchronizer's output, first along the west end to the second register's row
+# and then along that row to it, so both hops are about half the distance. The
+# repeaters that global placement put on the old paths are taken out, and the
+# next stage's repair buffers the new ones.
+proc flop_master {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+# the register behind a flop's data input or ahead of its output, through
+# buffers and inverters only, with the buffers passed
+proc next_flop {inst direction buffers_name} {
+  upvar 1 $buffers_name buffers
+  set start $inst
+  for {set step 0} {$step < 200} {incr step} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set mterm [$iterm getMTerm]
+      if {$net eq "NULL" || [$mterm getName] eq "CLK" || [$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      # a flop's scan input and enable are not its function
+      if {$direction eq "in" && [flop_master $inst] && [$mterm getName] ne "D"} {
+        continue
+      }
+      if {($direction eq "out" && [$iterm isOutputSignal]) || ($direction eq "in" && [$iterm isInputSignal])} {
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst && (($direction eq "out" && [$other isInputSignal]) ||
+              ($direction eq "in" && [$other isOutputSignal]))} {
+            lappend found [$other getInst]
+          }
+        }
+      }
+    }
+    if {[llength $found] != 1} {
+      utl::warn FLW 924 "reset copy [$start getName]: [llength $found] cells $direction of [$inst getName]"
+      return ""
+    }
+    set inst [lindex $found 0]
+    set master [[$inst getMaster] getName]
+    if {[flop_master $inst]} {
+      return $inst
+    }
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend buffers [$inst getName]
+    } elseif {![regexp {^INV} $master]} {
+      utl::warn FLW 924 "reset copy [$start getName]: [$inst getName] ($master) on the way $direction"
+      return ""
+    }
+  }
+  return ""
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set copies {}
+set repeaters {}
+foreach inst [named $oqs_reset_first_cells] {
+  set source [next_flop $inst in repeaters]
+  set target [next_flop $inst out repeaters]
+  if {$source eq "" || $target eq "" || ![regexp $oqs_reset_source_cell [$source getName]]} {
+    error "reset copy [$inst getName]: not between the synchronizer and one register"
+  }
+  lappend copies [list $inst $source $target]
+}
+if {[llength $copies] != $oqs_reset_copies} {
+  error "reset copies: [llength $copies] first registers found, $oqs_reset_copies expected"
+}
+set repeaters [lsort -unique $repeaters]
+utl::info FLW 925 "reset copies: [llength $repeaters] repeaters taken out"
+if {[llength $repeaters]} {
+  remove_buffers {*}$repeaters
+}
+
+foreach copy $copies {
+  lassign $copy inst source target
+  lassign [inst_centre $source] x_from y_from
+  lassign [inst_centre $target] x_to y_to
+  set half [expr {(abs($x_to - $x_from) + abs($y_to - $y_from)) / 2}]
+  if {$half <= abs($y_to - $y_from)} {
+    set x $x_from
+    set y [expr {$y_from + ($y_to > $y_from ? $half : -$half)}]
+  } else {
+    set run [expr {$half - abs($y_to - $y_from)}]
+    set x [expr {$x_from + ($x_to > $x_from ? $run : -$run)}]
+    set y $y_to
+  }
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 923 [format "reset copy %s: %.1f um from %s and %.1f um to %s" [$inst getName] \
+    [ord::dbu_to_microns [expr {abs($x - $x_from) + abs($y - $y_from)}]] [$source getName] \
+    [ord::dbu_to_microns [expr {abs($x_to - $x) + abs($y_to - $y)}]] [$target getName]]
+}
+
 # A net left to a lone driver, the tie of a port or partition scan input that
 # the RTL ties low, goes with that driver.
 proc detach {object} {

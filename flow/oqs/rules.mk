@@ -34,8 +34,9 @@ OQS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 oqs_run = $(OQS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/oqs/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
-# hash changes, so a checkout that only touches dates rebuilds nothing.
-oqs_stamp = mkdir -p $(@D); sha256sum $(1) > $@.new; $(if $(2),echo '$(2)' >> $@.new;) \
+# hash changes, so a checkout that only touches dates rebuilds nothing. Paths
+# are written from the checkout's root, so that a checkout elsewhere matches.
+oqs_stamp = mkdir -p $(@D); sha256sum $(1) | sed 's| $(CURDIR)/| |' > $@.new; $(if $(2),echo '$(2)' >> $@.new;) \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(OQS_DIR)/stamps/synth.sum: FORCE

@@ -54,8 +54,9 @@ set oqs_scan_hop 300.0
 set oqs_west_end_cells {^u_ahb\.|_sync\.}
 set oqs_arbiter_cells {^u_arbiter\.}
 # the first registers of the core reset's copies, RESET_COPIES of them
-set oqs_reset_first_cells {^reset_early_n\[\d+\]\$_DFF_P_$}
+set oqs_reset_first_cells {^reset_early_n\\\[\d+\\\]\$_DFF_P_$}
 set oqs_reset_copies 14
+set oqs_reset_source_cell {^u_reset_sync\.q\$}
 set oqs_arbiter_width 240.0
 set oqs_place_density 0.35
 set oqs_setup_margin 0
