@@ -64,3 +64,20 @@ Detailed route
 The detailed route began with 24,684 violations after its first pass
 (release-02: 14,276) and fell to 8,721, 7,547 and 2,024 after the next three
 (release-02: 2,443, 1,794 and 39).
+The next nine fell to 1,155, 893, 546, 446, 348, 186, 114, 69 and 50, in
+about three hours and twenty minutes in all (release-02: no violation after 53
+minutes). The run ended there unfinished, when its build machine was replaced,
+and its databases were lost with it. There is no routed or extracted figure of
+egq-32, and no sign-off check ran on it.
+
+Result
+------
+
+Not taken. Routing the long nets first cut the partition's global-route setup
+miss to a quarter and its worst slew to a quarter, but the detailed router then
+needed about four times release-02's time and had not finished. The cause is in
+the global route: the second pass counts the first pass's wires only where the
+one-track obstructions lie, on M5 and M6 and one track a guide, and the guides of
+many nets through one gcell share that track, so M2 to M4 were filled beyond
+what release-02 asked of them. The change stays on its branch, and main's
+partition flow is release-02's.

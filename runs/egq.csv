@@ -52,3 +52,5 @@ egq-31-incremental-eco,ECO repair (probe: slew and hold repair with an increment
 release-02-release-1.0,global route,-80.0,-2565.8,-0.7,0,,20140
 release-02-release-1.0,final (extracted),-101.8,-7284.5,-23.3,,0,20140
 release-02-release-1.0,sign-off,-101.8,,-19.7,,0,20140
+egq-32-long-nets-first,global route (long two-pin nets first; 4_cts of the release run),-22.2,-110,-6.3,0,,
+egq-32-long-nets-first,detailed route (unfinished: 50 violations after 13 iterations),,,,,50,

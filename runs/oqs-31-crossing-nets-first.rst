@@ -161,7 +161,22 @@ the south edge, ``_20066_`` at (536.3, 2.4) um, whose input is driven by
 ``place73608`` 82 um away at (618.2, 1.6) um, in the south strip's fullest
 part.
 
-Not run on this layout: sign-off's DRC, LVS, routing, IR drop, power,
-gate-level simulation and the other logic checks, levels and goals; no ECO
-round. The picture ``doc/images/oqs31_routed.png`` was drawn by
+A second subset then ran on the same databases, on six threads, with an
+output folder of its own (``--only`` size, structure, placement, equiv,
+gatesim, grid, power, macros, rtl, lvs, routing, ir, antenna and crossings,
+``--out build/signoff-oqs31-layout``). Size, structure, placement,
+equivalence, gate-level simulation, grid, power (420.7 mW at TT), macros, RTL
+comparison, LVS, routing and IR drop (0.74% on VDD, 0.80% on VSS) passed, and
+antenna was not applicable. Crossings failed on one item::
+
+    reset/core_rst_n#3: core_rst_n -> ready_level: stage 1 of 2 (ready_level)
+    must feed one flip-flop of its own clock and nothing else, and feeds
+    u_ahb.u_ready_sync.stage1
+
+rtl-04's ``ready_level`` is cleared by ``core_rst_n`` itself, so sign-off reads
+it as the first stage of a reset synchronizer, and that stage feeds the
+``hclk`` domain. rtl-06 clears it from the reset synchronizer's output.
+
+Not run on this layout: sign-off's DRC, levels and goals, and every check not
+named above; no ECO round. The picture ``doc/images/oqs31_routed.png`` was drawn by
 ``make picture-oqs PICTURE_OUT=doc/images/oqs31_routed.png``.
