@@ -120,15 +120,19 @@ foreach group $groups {
 # synchronizer's output, first along the west end to the second register's row
 # and then along that row to it, so both hops are about half the distance. The
 # repeaters that global placement put on the old paths are taken out, and the
-# next stage's repair buffers the new ones.
+# next stage's repair buffers the new ones. The placer put the inverter behind
+# the synchronizer's output 420 um east of it, at the middle of its loads, so
+# that the way to a copy in the west ran there and back; such inverters go
+# beside the register that drives them.
 proc flop_master {inst} {
   return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
 }
 
 # the register behind a flop's data input or ahead of its output, through
-# buffers and inverters only, with the buffers passed
-proc next_flop {inst direction buffers_name} {
+# buffers and inverters only, with the buffers and inverters passed
+proc next_flop {inst direction buffers_name inverters_name} {
   upvar 1 $buffers_name buffers
+  upvar 1 $inverters_name inverters
   set start $inst
   for {set step 0} {$step < 200} {incr step} {
     set found {}
@@ -162,7 +166,9 @@ proc next_flop {inst direction buffers_name} {
     }
     if {[regexp {^(BUF|HB)} $master]} {
       lappend buffers [$inst getName]
-    } elseif {![regexp {^INV} $master]} {
+    } elseif {[regexp {^INV} $master]} {
+      lappend inverters $inst
+    } else {
       utl::warn FLW 924 "reset copy [$start getName]: [$inst getName] ($master) on the way $direction"
       return ""
     }
@@ -177,9 +183,18 @@ proc inst_centre {inst} {
 
 set copies {}
 set repeaters {}
+set inverters {}
 foreach inst [named $oqs_reset_first_cells] {
-  set source [next_flop $inst in repeaters]
-  set target [next_flop $inst out repeaters]
+  set behind {}
+  set ahead {}
+  set source [next_flop $inst in repeaters behind]
+  set target [next_flop $inst out repeaters ahead]
+  foreach inverter $behind {
+    lappend inverters [list $inverter $source]
+  }
+  foreach inverter $ahead {
+    lappend inverters [list $inverter $inst]
+  }
   if {$source eq "" || $target eq "" || ![regexp $oqs_reset_source_cell [$source getName]]} {
     error "reset copy [$inst getName]: not between the synchronizer and one register"
   }
@@ -214,6 +229,14 @@ foreach copy $copies {
     [ord::dbu_to_microns [expr {abs($x - $x_from) + abs($y - $y_from)}]] [$source getName] \
     [ord::dbu_to_microns [expr {abs($x_to - $x) + abs($y_to - $y)}]] [$target getName]]
 }
+
+foreach pair [lsort -unique $inverters] {
+  lassign $pair inverter driver
+  set box [$driver getBBox]
+  $inverter setLocation [$box xMax] [$box yMin]
+  $inverter setPlacementStatus PLACED
+}
+utl::info FLW 926 "reset copies: [llength [lsort -unique $inverters]] inverters moved beside their drivers"
 
 # A net left to a lone driver, the tie of a port or partition scan input that
 # the RTL ties low, goes with that driver.
