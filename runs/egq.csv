@@ -54,3 +54,8 @@ release-02-release-1.0,final (extracted),-101.8,-7284.5,-23.3,,0,20140
 release-02-release-1.0,sign-off,-101.8,,-19.7,,0,20140
 egq-32-long-nets-first,global route (long two-pin nets first; 4_cts of the release run),-22.2,-110,-6.3,0,,
 egq-32-long-nets-first,detailed route (unfinished: 50 violations after 13 iterations),,,,,50,
+egq-33-first-pass-counted,global route (1: long two-pin nets first with their wires counted on M2-M6; 4_cts of main 2026-12-22),-24.6,-182.8,-6.4,0,,
+egq-33-first-pass-counted,global route (2: as 1 with the first pass on M4-M6),,,,stopped (8 in the first pass),,
+egq-33-first-pass-counted,global route (3: nets of any pin count over 20 um first with their wires counted),-11.1,-13.8,-15.9,0,,
+egq-33-first-pass-counted,detailed route (attempt 3; 27 iterations; 50 min on 8 threads),,,,,0,
+egq-33-first-pass-counted,final (extracted; attempt 3),-250.7,-22310.6,-24.5,,,

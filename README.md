@@ -57,6 +57,8 @@ Main has moved on from release 1.0 in the RTL, the bench and the top's flow. The
 
 - bench-02 added core resets shorter than one `hclk` cycle to `test=core_reset`, and release 1.0's RTL fails them: `STATUS.CORE_READY` reads 1 again for one `hclk` cycle during the flow-table clear. rtl-04 (178d73d) launches the core-ready level from a flop of its own, cleared at once by `core_rst_n`, and the run passes at both levels.
 - rtl-05 (845528d) pipelines the register block, whose read and write paths cross `u_egq1` and are the top's worst setup paths in release-02. Register writes now take 2 core cycles and reads 3.
+- rtl-06 (7be1a7e) clears `ready_level` from the reset synchronizer's output, so that `core_rst_n` reaches synchronizer stages only, which the crossings check of oqs-31's routed top asked for, and selects the credit limits' mux by a copy of the index loaded a cycle earlier beside the limits, so that no cycle of a read crosses `u_egq1` twice. Register reads now take 4 core cycles. The crossings check passes on the scanned top.
+- The top's placement moves the first register of each core reset copy halfway between the synchronizer and the copy's second register, with the old repeaters taken out and the inverters on the path beside their drivers (53acce3, 3e7a691): the placer had left some first hops most of the die's width (oqs-31, -293.5 ps).
 - bench-03 (2ab2815) adds pairs of cells in consecutive slots to `test=latency`, which kills partition mutant 28 that rtl-04's shift of the traffic had let survive.
 - The top's tree stage moves each scan lockup latch to the nearest leaf buffer of an ungated drop tree, through a buffer half way where that is over 40 um (04e3bbf), since the tree builder had hung them on upper nets up to 156 um from their driver. The route stage uses one test of a trunk net, the trunk-layer report's, for both its strap-crossing move and its trunk rule (e61fffc), and repairs hold once more after its slew pass (e23cc8b).
 - The four-state check now runs on the routed netlists where they exist, and passes on release-02's (114a937). `make report-slew-estimate` compares a routed level's slew with its placement estimate.
@@ -81,12 +83,13 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 | 5991d76 | the core-side register read registers the selected value and loads `read_data` a cycle later, in a new state `CMD_READ`; the acknowledge comes one core cycle later | oqs-25: with the arbiter in the south strip, the read mux's path across `u_egq1` was the top's worst (-408.1 ps at SS); rtl-03 |
 | 178d73d | the core-ready level crosses to `hclk` from one `core_clk` flop, `ready_level`, cleared at once by `core_rst_n` and loading `table_ready` only once the reset pipeline has cleared it; the flop is left out of scan | bench-02: after a `core_rst_n` pulse shorter than one `hclk` cycle, `STATUS.CORE_READY` read 1 again during the flow-table clear, because the synchronizer sampled `table_ready` before the synchronous reset had cleared it; rtl-04 |
 | 845528d | a core-side register write registers its group's strobe, index and data at the end of `CMD_EXEC` and loads the target from them in a new state `CMD_WRITE`; a read registers each group's value beside its registers (`credit_value` a 16-to-1 mux by `command_addr[5:2]`) and merges them into `register_value_q` in a new state `CMD_SELECT`; writes take 2 core cycles and reads 3 | the release run's placement of the top at 9e0d82d, at global route: `register_value_q[3]` -310.0 ps and `credit_limit[154]` -253.7 ps, each path holding the address decode and a wire across `u_egq1` in one cycle; rtl-05 |
+| 7be1a7e | `ready_level` is cleared by the reset synchronizer's output, which `core_rst_n` clears at once, instead of by `core_rst_n`; the credit limits' mux is selected by `credit_index`, a copy of `command_addr[5:2]` loaded a cycle earlier, and a read passes a new state `CMD_FETCH`, so it takes 4 core cycles | oqs-31: sign-off's crossings check failed on `core_rst_n` reaching `ready_level`, which feeds the `hclk` domain, and the top's worst setup path (-329.9 ps at SS) crossed `u_egq1` twice in one cycle, from the command registers to the credit mux and back to `credit_value`; rtl-06 |
 
 ## Test
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b and 37e1e9f (22 to 27 minutes, some beside a run of the top's flow). Later commits change only the README.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). Later commits change only the README and the run records.
 
 ## Build
 
