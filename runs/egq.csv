@@ -59,3 +59,4 @@ egq-33-first-pass-counted,global route (2: as 1 with the first pass on M4-M6),,,
 egq-33-first-pass-counted,global route (3: nets of any pin count over 20 um first with their wires counted),-11.1,-13.8,-15.9,0,,
 egq-33-first-pass-counted,detailed route (attempt 3; 27 iterations; 50 min on 8 threads),,,,,0,
 egq-33-first-pass-counted,final (extracted; attempt 3),-250.7,-22310.6,-24.5,,,
+oqs-32-rtl06-top,sign-off (partition rebuilt on release-02's flow),-101.8,-6737,-19.7,,0,

@@ -82,3 +82,9 @@ oqs-31-crossing-nets-first,global route,-271.2,-11606.2,-12.7,0,,168021
 oqs-31-crossing-nets-first,detailed route,,,,,0,168021
 oqs-31-crossing-nets-first,final (extracted),-329.9,-60974.1,-29.3,,,168021
 oqs-31-crossing-nets-first,sign-off timing checks (SS setup; FF hold),-329.9,,-13.5,,,168021
+oqs-32-rtl06-top,placement (trial global route),-255.6,-40383.1,,,,167400
+oqs-32-rtl06-top,clock tree,-14.1,-164.6,-32.2,,,
+oqs-32-rtl06-top,global route,-114.9,-11087.6,-5.5,0,,
+oqs-32-rtl06-top,detailed route,,,,,0,
+oqs-32-rtl06-top,final (extracted),-238.9,-52431.3,-44.4,,,
+oqs-32-rtl06-top,sign-off timing checks (SS setup; FF hold),-238.9,-53510,-4.7,,,
