@@ -90,7 +90,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). Later commits change only the README and the run records.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). Later commits change only the README, the run records and `signoff/pending`.
 
 ## Build
 
@@ -140,7 +140,7 @@ Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, 
 - Top hold: -22.8 ps at FF on 59 endpoints in release-02, -4.7 ps on 6 in oqs-32. Flat timing across both levels reads -66.8 ps at FF in release-02 and -28.3 ps with oqs-32's top, and no timing repair runs after routing.
 - Partition setup and hold: -101.8 ps at SS on the scheduler's deficits into the read metadata, and -19.7 ps at FF on scan links into port 3's link FIFO, whose gates are the routed tree's latest leaves (release-02, as egq-25).
 - Slew: 3,052 data pins over 80 ps in the partition, repeater nets that the route takes round the bank columns (egq-26); 4,753 at the top in release-02, 4,706 in oqs-32 with the worst down from 1.115 ns to 296.0 ps, in the south strip. Five probes of the partition's slew and routing failed (egq-26, egq-29, egq-31, egq-32, egq-33), and no repair runs on the routed levels.
-- Clock: 803.7 ps of insertion and 146.5 ps of skew across the levels at SS (release-02; 793.6 ps and 142.6 ps with oqs-32's top), against 600 ps and 100 ps. The spine reaches the partition pins at 396.9 to 429.8 ps and the partition's tree adds 260 to 330 ps; the plan's 330 ps and 250 ps were not met (oqs-21, egq-25, egq-28).
+- Clock: 803.7 ps of insertion and 146.5 ps of skew across the levels at SS (release-02; 793.6 ps and 142.6 ps with oqs-32's top), against 600 ps and 100 ps. The spine reaches the partition pins at 396.9 to 429.8 ps in release-02 (392.7 to 442.9 ps in oqs-32) and the partition's tree adds 260 to 330 ps; the plan's 330 ps and 250 ps were not met (oqs-21, egq-25, egq-28).
 - Clock-trunk layers: 292 violations in the partition, 180 of them (360 of 565 um) on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30); 73 at the top, 171.8 um beyond pin access (release-02), 93 and 253.3 um in oqs-32.
 - The top's outline is 4.28:1 against about 5:1 (design review R23).
 - The partition's views carry only the latest clock-to-output, so hold through the partitions' outputs reads up to 30 ps optimistic at the top (`make check-views`); flat timing covers it.
