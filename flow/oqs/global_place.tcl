@@ -238,6 +238,171 @@ foreach pair [lsort -unique $inverters] {
 }
 utl::info FLW 926 "reset copies: [llength [lsort -unique $inverters]] inverters moved beside their drivers"
 
+# registers held beside their data input's logic
+# The credit limits' read value, u_regs.credit_value, loads from a 16-to-1 mux
+# in front of the 192 credit_limit registers in the south strip, and feeds the
+# register block's read mux in the north strip. Timing-driven placement put
+# the 12 registers in the north strip, so that the mux tree and the wire
+# across u_egq1 fell in one cycle: 1.22 ns of data path and -238.9 ps at SS
+# (oqs-32), where rtl-06 meant the wire to fall in the next cycle, which has
+# only the read mux's AND-OR in front of register_value_q. Each such register
+# is moved beside the gate that drives its data input, and the repeaters
+# between them are taken out; the next stage's repair buffers the register's
+# output net.
+proc data_logic {inst repeaters_name} {
+  upvar 1 $repeaters_name repeaters
+  set start $inst
+  set pin D
+  for {set step 0} {$step < 200} {incr step} {
+    set net [[$inst findITerm $pin] getNet]
+    set drivers {}
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers [$other getInst]
+        }
+      }
+    }
+    if {[llength $drivers] != 1} {
+      utl::warn FLW 927 "held register [$start getName]: [llength $drivers] drivers behind [$inst getName]"
+      return ""
+    }
+    set inst [lindex $drivers 0]
+    set master [[$inst getMaster] getName]
+    if {[flop_master $inst] || [[$inst getMaster] isBlock]} {
+      utl::warn FLW 927 "held register [$start getName]: no logic in front of it"
+      return ""
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return $inst
+    }
+    lappend repeaters [$inst getName]
+    set pin A
+  }
+  return ""
+}
+
+set held {}
+set repeaters {}
+foreach inst [named $oqs_held_registers] {
+  set logic [data_logic $inst repeaters]
+  if {$logic eq ""} {
+    error "held register [$inst getName]: no gate found in front of its data input"
+  }
+  lappend held [list $inst $logic]
+}
+if {[llength $held] != $oqs_held_register_count} {
+  error "held registers: [llength $held] found, $oqs_held_register_count expected"
+}
+set repeaters [lsort -unique $repeaters]
+utl::info FLW 928 "held registers: [llength $repeaters] repeaters taken out"
+if {[llength $repeaters]} {
+  remove_buffers {*}$repeaters
+}
+foreach pair $held {
+  lassign $pair inst logic
+  lassign [inst_centre $inst] x_from y_from
+  set box [$logic getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+  $inst setPlacementStatus PLACED
+  lassign [inst_centre $inst] x_to y_to
+  utl::info FLW 929 [format "held register %s: moved %.1f um to %s (%s)" [$inst getName] \
+    [ord::dbu_to_microns [expr {abs($x_to - $x_from) + abs($y_to - $y_from)}]] [$logic getName] \
+    [[$logic getMaster] getName]]
+}
+
+# registers held among their loads
+# Admission's grant requests, u_admit.port_admitted and admitted_unicast, are
+# registered in the north strip beside admission and read only by the
+# arbiter, which is held in the south strip. The wire across u_egq1 then opens
+# the arbiter's longest cycle, the grant and the round-robin pointer, the
+# pending and the outstanding counts: about 320 ps of repeaters ahead of about
+# 850 ps of logic, -154.5 ps at the placement's trial global route with the
+# credit read's registers held. Each such register is moved to the middle of
+# the gates that it feeds, past the repeaters, which are taken out; the
+# inverters on the way go beside it. The wire then falls in the cycle that
+# loads it, in front of which admission has only the cell's port mask.
+proc output_loads {inst repeaters_name inverters_name} {
+  upvar 1 $repeaters_name repeaters
+  upvar 1 $inverters_name inverters
+  set loads {}
+  set pending [list $inst]
+  for {set step 0} {[llength $pending] && $step < 1000} {incr step} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set load [$other getInst]
+        if {$load eq $driver || ![$other isInputSignal]} {
+          continue
+        }
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          lappend repeaters [$load getName]
+          lappend pending $load
+        } elseif {[regexp {^INV} $master]} {
+          lappend inverters $load
+          lappend pending $load
+        } else {
+          lappend loads $load
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        utl::warn FLW 930 "register [$inst getName] drives a port"
+        return {}
+      }
+    }
+  }
+  return [lsort -unique $loads]
+}
+
+set among {}
+set repeaters {}
+foreach inst [named $oqs_load_registers] {
+  set inverters {}
+  set loads [output_loads $inst repeaters inverters]
+  if {![llength $loads]} {
+    error "register [$inst getName]: no gate found behind its output"
+  }
+  lappend among [list $inst $loads [lsort -unique $inverters]]
+}
+if {[llength $among] != $oqs_load_register_count} {
+  error "registers among their loads: [llength $among] found, $oqs_load_register_count expected"
+}
+set repeaters [lsort -unique $repeaters]
+utl::info FLW 931 "registers among their loads: [llength $repeaters] repeaters taken out"
+if {[llength $repeaters]} {
+  remove_buffers {*}$repeaters
+}
+foreach entry $among {
+  lassign $entry inst loads inverters
+  lassign [inst_centre $inst] x_from y_from
+  set x_sum 0
+  set y_sum 0
+  foreach load $loads {
+    lassign [inst_centre $load] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set x [expr {$x_sum / [llength $loads]}]
+  set y [expr {$y_sum / [llength $loads]}]
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+  set box [$inst getBBox]
+  foreach inverter $inverters {
+    $inverter setLocation [$box xMax] [$box yMin]
+    $inverter setPlacementStatus PLACED
+  }
+  utl::info FLW 932 [format "register %s: moved %.1f um to the middle of %d gates, %d inverters beside it" \
+    [$inst getName] [ord::dbu_to_microns [expr {abs($x - $x_from) + abs($y - $y_from)}]] \
+    [llength $loads] [llength $inverters]]
+}
+
 # A net left to a lone driver, the tie of a port or partition scan input that
 # the RTL ties low, goes with that driver.
 proc detach {object} {
