@@ -60,3 +60,16 @@ egq-33-first-pass-counted,global route (3: nets of any pin count over 20 um firs
 egq-33-first-pass-counted,detailed route (attempt 3; 27 iterations; 50 min on 8 threads),,,,,0,
 egq-33-first-pass-counted,final (extracted; attempt 3),-250.7,-22310.6,-24.5,,,
 oqs-32-rtl06-top,sign-off (partition rebuilt on release-02's flow),-101.8,-6737,-19.7,,0,
+egq-34-select-and-scan-hold,final (rebuild of release-02 on four threads; extracted),-101.8,-7284.5,-23.3,,0,20140
+egq-34-select-and-scan-hold,placement (probe: schedulers' cones moved to the centre column; not taken),-127.0,-1382.9,,,,19738
+egq-34-select-and-scan-hold,tree stage (probe: schedulers' cones moved; not taken),-61.5,-1060.0,4.3,,,
+egq-34-select-and-scan-hold,global route (probe: scan hold margin alone; not taken),-81.5,-2503.9,-0.7,0,,20519
+egq-34-select-and-scan-hold,final (probe: scan hold margin alone; extracted),-126.3,-9836.8,-23.2,,0,20519
+egq-34-select-and-scan-hold,global route (probe: select move and scan hold margin),-71.6,-1870.1,-0.7,0,,20520
+egq-34-select-and-scan-hold,final (probe: select move and scan hold margin; extracted),-118.9,-4124.1,-22.3,,0,20520
+egq-34-select-and-scan-hold,sign-off (probe: select move and scan hold margin),-118.9,-3493,-20.1,,0,20520
+egq-34-select-and-scan-hold,placement (select move; branch, not taken),-5.1,-5.1,,,,19730
+egq-34-select-and-scan-hold,tree stage (select move; branch, not taken),-30.6,-183.4,14.1,,,20138
+egq-34-select-and-scan-hold,global route (select move; branch, not taken),-70.7,-1789.4,-0.6,0,,20142
+egq-34-select-and-scan-hold,final (select move; extracted; branch, not taken),-108.3,-3875.3,-19.0,,0,20142
+egq-34-select-and-scan-hold,sign-off (select move; branch, not taken),-108.3,-3366,-16.8,,0,20142

@@ -88,3 +88,13 @@ oqs-32-rtl06-top,global route,-114.9,-11087.6,-5.5,0,,
 oqs-32-rtl06-top,detailed route,,,,,0,
 oqs-32-rtl06-top,final (extracted),-238.9,-52431.3,-44.4,,,
 oqs-32-rtl06-top,sign-off timing checks (SS setup; FF hold),-238.9,-53510,-4.7,,,
+oqs-33-registers-held,placement (trial global route; scratch top on the partition's placed abstract; credit registers held),-154.5,-23036.3,,,,
+oqs-33-registers-held,placement (trial global route; scratch top; both groups held),-172.7,-2354.3,,,,
+oqs-33-registers-held,placement (trial global route),-255.5,-1820.7,,,,
+oqs-33-registers-held,global route,-100.1,-3198.7,-0.7,0,,
+oqs-33-registers-held,detailed route,,,,,0,
+oqs-33-registers-held,final (extracted),-183.7,-12248.7,-41.1,,,
+oqs-33-registers-held,sign-off timing checks (SS setup; FF hold),-183.7,-18220,-15.6,,,
+oqs-34-ready-level-west,placement (trial global route; not taken),-222.6,-9699.4,,,,
+oqs-34-ready-level-west,detailed route (not taken),,,,,0,
+oqs-34-ready-level-west,final (extracted; not taken),-261.1,-65243.8,-40.6,,,
