@@ -98,3 +98,8 @@ oqs-33-registers-held,sign-off timing checks (SS setup; FF hold),-183.7,-18220,-
 oqs-34-ready-level-west,placement (trial global route; not taken),-222.6,-9699.4,,,,
 oqs-34-ready-level-west,detailed route (not taken),,,,,0,
 oqs-34-ready-level-west,final (extracted; not taken),-261.1,-65243.8,-40.6,,,
+oqs-35-eco-full-route,ECO repair (estimated),-158.2,-2094.0,10.0,,,
+oqs-35-eco-full-route,ECO global route (all nets again),,,,0,,
+oqs-35-eco-full-route,ECO detailed route,,,,,0,
+oqs-35-eco-full-route,ECO after routing (extracted),-142.3,-5481.2,-18.3,,,
+oqs-35-eco-full-route,sign-off timing checks (SS setup; FF hold),-169.6,-7068,-15.4,,,

@@ -44,13 +44,6 @@ set_false_path -hold -from [get_ports {scan_en scan_mode}]
 eco_report "before repair, extracted" $summary
 
 # repair
-# The global router takes the routed nets' guides as its starting state, so
-# that only the nets that repair touches get new guides, within the room the
-# others leave.
-set_routing_layers -signal $oqs_global_route_layers -clock $oqs_clock_trunk_layers
-set_global_routing_layer_adjustment $oqs_signal_layers $oqs_layer_adjustment
-set_global_routing_layer_adjustment $oqs_global_route_closed 1.0
-global_route -start_incremental
 set snapshot [eco_snapshot]
 
 if {$oqs_eco_slew_repair} {
@@ -74,29 +67,83 @@ check_supplies 0
 write_db $results/5_3_eco_placed.odb
 
 # routing
+# Every net is routed globally again, in the global route stage's order, and
+# every wire is destroyed while the detailed router starts afresh. An
+# incremental global route of the 13,941 nets that repair touched had not
+# ended after 40 minutes (oqs-33), and with the untouched nets keeping their
+# wires the detailed router's violations grew past 1.5 million (oqs-28).
 set reroute [eco_touched_nets $snapshot]
-foreach net [eco_violation_nets $reports/5_2_route_drc.rpt] {
-  if {$net ni $reroute} {
-    lappend reroute $net
-  }
-}
-foreach net $reroute {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-write_db $results/5_3_eco_grt.odb
-
-# Every other wire is destroyed too, while its net keeps its guides, because
-# the detailed router's violations grew past 1.5 million when the untouched
-# nets kept their wires (oqs-28, as egq-21 and egq-23 in the partition).
-foreach net [[ord::get_db_block] getNets] {
+utl::info FLW 956 "eco: [llength $reroute] nets changed by repair"
+set block [ord::get_db_block]
+foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 
+set leaf_pins {}
+foreach pin [all_registers -clock_pins] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[[[$db_pin getInst] getMaster] getName] eq $oqs_partition_master} continue
+  dict set leaf_pins [$db_pin getId] 1
+}
+set trunk_nets {}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  set widths {}
+  set spacings {}
+  foreach name [split [string map {- " "} $oqs_clock_trunk_layers]] {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend widths $name [ord::dbu_to_microns [$layer getWidth]]
+    lappend spacings $name [ord::dbu_to_microns [$layer getSpacing]]
+  }
+  create_ndr -name clock_trunk -width $widths -spacing $spacings
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $leaf_pins [$iterm getId]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} continue
+  $net setNonDefaultRule $trunk_rule
+  lappend trunk_nets $net
+}
+
+set_global_routing_layer_adjustment $oqs_signal_layers $oqs_layer_adjustment
+set_global_routing_layer_adjustment $oqs_global_route_closed 1.0
+source $common/wide_nets.tcl
+set wide_report $reports/5_3_eco_wide_congestion.rpt
+file delete $wide_report
+set_routing_layers -signal $oqs_trunk_route_layers -clock $oqs_clock_trunk_layers
+route_wide_nets_first [split [string map {- " "} $oqs_clock_trunk_layers]] $wide_report
+if {[file exists $wide_report] && [file size $wide_report] > 0} {
+  error "clock trunk short of room on $oqs_clock_trunk_layers, see $wide_report"
+}
+set_routing_layers -signal $oqs_global_route_layers -clock $oqs_clock_trunk_layers
+source [file join [file dirname [file normalize [info script]]] crossing_nets.tcl]
+source $common/first_nets.tcl
+set crossing_report $reports/5_3_eco_crossing_congestion.rpt
+file delete $crossing_report
+route_nets_first [crossing_nets $oqs_partition_master] {M7} $crossing_report
+if {[file exists $crossing_report] && [file size $crossing_report] > 0} {
+  error "nets between the strips short of room, see $crossing_report"
+}
+global_route -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
+release_wide_nets
+release_first_nets
+foreach net $trunk_nets {
+  $net setNonDefaultRule NULL
+}
+write_db $results/5_3_eco_grt.odb
+
+# The global route takes M8 over the partitions; the detailed route keeps to
+# the signal layers, as in the route stage.
+set_routing_layers -signal $oqs_signal_layers -clock $oqs_clock_trunk_layers
 detailed_route \
   -output_drc $reports/5_3_eco_drc.rpt \
   -output_maze $results/eco_maze.log \

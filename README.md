@@ -42,23 +42,26 @@ Release 1.0 is commit bde1304. Its figures come from one run of `make -j2 signof
 
 ## Since release 1.0
 
-Main has moved on from release 1.0 in the RTL, the bench and the top's flow. The table above stays release-02's. oqs-32 rebuilt both levels from an empty build folder at 3e7a691: the partition on release-02's flow, where it repeats release-02's figures, and the top on rtl-06's RTL. It ran the partition's whole sign-off (`SIGNOFF OPEN egq`, open on slack and slew, as release-02) and two subsets of the top's (`signoff run --only`, not a whole run, no DRC):
+Main has moved on from release 1.0 in the RTL, the bench and the top's flow. The table above stays release-02's. oqs-33 rebuilt both levels from an empty build folder at 317d935: the partition on release-02's flow, where it repeats release-02's figures, and the top on rtl-06's RTL with the registers of the credit read and of admission's grant requests held where their paths want them. It ran the partition's whole sign-off (`SIGNOFF OPEN egq`, open on slack and slew, as release-02) and four subsets of the top's (`signoff run --only`, not a whole run):
 
-| target | limit | measured in oqs-32 (commit 3e7a691) |
+| target | limit | measured in oqs-33 (commit 317d935) |
 |---|---|---|
-| setup at SS, `oqs` | met | -238.9 ps, 607 of 9,994 endpoints, `u_regs.credit_index[0]` through the credit mux to `u_regs.credit_value[3]`; met at TT (0.0 ps) and FF (+90.5 ps); output setup -47.2 ps on `scan_out[6]` (2 of 585) |
-| hold, `oqs` | met at every corner | -4.7 ps at FF (6 endpoints); met at SS (+36.7 ps) and TT (+23.7 ps) |
+| setup at SS, `oqs` | met | -183.7 ps, 364 of 9,994 endpoints, `u_flow3.u_macro/rd_out[18]` into `u_admit.admitted_unicast`; met at TT and FF; output setup -41.9 ps on `scan_out[3]` (4 of 585) |
+| hold, `oqs` | met at every corner | -15.6 ps at FF (6 endpoints, `u_egq2/fr_class[1]` into `u_admit.freed_class[5]`) |
 | port skew and clock slew, `oqs` | sign-off's limits | all 16 clock items pass |
-| maximum transition, `oqs` | 80 ps data | 4,706 data pins over at SS, worst 296.0 ps at `_20321_/C` in the south strip |
-| top logic and layout checks | pass | size, structure, crossings, placement, equivalence, gate-level simulation, power (422.9 mW at TT), grid, RTL comparison, macros, LVS, routing and IR drop (0.81% VSS, 0.74% VDD) pass; DRC not run |
-| flat timing across both levels | setup at SS and hold at FF met | setup -238.9 ps (1,493 endpoints), hold -28.3 ps (1,199 endpoints) |
-| core-clock insertion and skew across levels | at most 600 ps and 100 ps | 793.6 ps and 142.6 ps at SS |
-| clock-trunk layers, `oqs` | M6-M7 apart from pin access | 93 violations, 412.1 um of 12,257.0 um off M6-M7, 158.8 um of it pin access |
-| detailed route, `oqs` | no violation | none after 7 iterations, 46 min on 8 threads |
+| maximum transition, `oqs` | 80 ps data | 4,741 data pins over at SS, worst 310.3 ps at `_20351_/C` in the south strip |
+| DRC, `oqs` | no marker | none in the judged rules on 578 of 2,886 windows, 64 min on four cores |
+| top logic and layout checks | pass | size, structure, crossings, placement, equivalence, gate-level simulation, power (423.0 mW at TT), grid, RTL comparison, macros, LVS, routing and IR drop (0.81%, 0.74%) pass; levels open while the partition's own run is OPEN |
+| flat timing across both levels | setup at SS and hold at FF met | setup -183.7 ps (1,186 endpoints), hold -42.2 ps (1,288 endpoints, `ing_valid` into `u_flow2`) |
+| core-clock insertion and skew across levels | at most 600 ps and 100 ps | 792.4 ps and 153.2 ps at SS |
+| clock-trunk layers, `oqs` | M6-M7 apart from pin access | 80 violations, 334.1 um of 12,181.1 um off M6-M7, 172.2 um of it pin access |
+| detailed route, `oqs` | no violation | none after 5 iterations, 16 min 51 s on 8 threads |
 
 - bench-02 added core resets shorter than one `hclk` cycle to `test=core_reset`, and release 1.0's RTL fails them: `STATUS.CORE_READY` reads 1 again for one `hclk` cycle during the flow-table clear. rtl-04 (178d73d) launches the core-ready level from a flop of its own, cleared at once by `core_rst_n`, and the run passes at both levels.
 - rtl-05 (845528d) pipelines the register block, whose read and write paths cross `u_egq1` and are the top's worst setup paths in release-02. Register writes now take 2 core cycles and reads 3.
 - rtl-06 (7be1a7e) clears `ready_level` from the reset synchronizer's output, so that `core_rst_n` reaches synchronizer stages only, which the crossings check of oqs-31's routed top asked for, and selects the credit limits' mux by a copy of the index loaded a cycle earlier beside the limits, so that no cycle of a read crosses `u_egq1` twice. Register reads now take 4 core cycles. The crossings check passes on the scanned and on the routed top (oqs-32).
+- The top's global placement holds two groups of registers where their paths want them (317d935): `credit_value` beside the last gate of the credit mux, and admission's grant requests (`port_admitted`, `admitted_unicast`) among the arbiter's gates that read them. The credit read and the arbiter's grant logic left the worst paths, and sign-off's setup went from -238.9 ps on 607 endpoints to -183.7 ps on 364 (oqs-33). `ready_level` in the west end with `admitted_unicast` halfway read -261.1 ps at the final stage and was not taken (oqs-34).
+- The top's ECO stage now routes every net again, globally in the route stage's order and then in detail on the signal layers. On oqs-33's routed top it took setup to -169.6 ps on 222 endpoints and the slew misses from 4,741 to 2,235 pins, but six clock pins of the counters' leaf reach 80.6 ps at TT against 60 ps, so the flow keeps `OQS_ECO=0` (oqs-35).
 - The top's placement moves the first register of each core reset copy halfway between the synchronizer and the copy's second register, with the old repeaters taken out and the inverters on the path beside their drivers (53acce3, 3e7a691): the placer had left some first hops most of the die's width (oqs-31, -293.5 ps).
 - bench-03 (2ab2815) adds pairs of cells in consecutive slots to `test=latency`, which kills partition mutant 28 that rtl-04's shift of the traffic had let survive.
 - The top's tree stage moves each scan lockup latch to the nearest leaf buffer of an ungated drop tree, through a buffer half way where that is over 40 um (04e3bbf), since the tree builder had hung them on upper nets up to 156 um from their driver. The route stage uses one test of a trunk net, the trunk-layer report's, for both its strap-crossing move and its trunk rule (e61fffc), and repairs hold once more after its slew pass (e23cc8b).
@@ -67,8 +70,8 @@ Main has moved on from release 1.0 in the RTL, the bench and the top's flow. The
 - oqs-29 built the top again on main's RTL with release-02's estimates. It places with every endpoint met on its estimate and routes globally without overflow, but at the global route it reads -1,475.3 ps from `u_regs.command_addr[2]` into `u_regs.credit_value[0]`: placement put rtl-05's new read stage of the credit limits on the other side of `u_egq1` from its mux, so the path crosses the partition twice. `credit_value` needs to stand in the south strip with the credit limits. The run was left at its global route.
 - oqs-30 held the credit limits' read stage in the south strip with the arbiter. It took the credit path out of the worst list but filled the south strip's centre, where the global route then needed 49 minutes and sent the partitions' `dq_data` nets round the strips, up to 11 times their length (-519.9 ps at global route), so it was taken back (44ed458).
 - The top's route stage routes the 90 nets between the strips first and alone, and keeps their M7 tracks in the main route (a59c806): among the strips' other nets the global router had sent 32 of them down the channels, over 1.5 times their length (oqs-29), alone they run straight over the partitions. On oqs-29's placement the global route went from -1,475.3 ps to -271.2 ps, and oqs-31 routed that placement to sign-off's timing checks (-329.9 ps at SS, `runs/oqs-31-crossing-nets-first.rst`).
-- oqs-28 tried an ECO round on release-02's routed top with an incremental route. The detailed route explodes once untouched nets keep their wires (1.59 million violations at 30% of the first pass), as in the partition's egq-21 and egq-23, so the round needs a full detailed route and stays off (`OQS_ECO=0`).
-- Probes of the partition that were not taken: slew repair aimed at 55% of the limit (egq-29), the whole trunk routed first on M5-M6 (egq-30), slew and hold repair with an incremental global route on the routed partition (egq-31), the long nets routed first (egq-32: -22.2 ps at global route, but the detailed route still at 50 violations after 3 h 20 min, unfinished) and the same with the first pass's wires counted in the main pass (egq-33: routed without violation in 50 min, but -250.7 ps after extraction against release-02's -101.8 ps).
+- oqs-28 tried an ECO round on release-02's routed top with an incremental route. The detailed route explodes once untouched nets keep their wires (1.59 million violations at 30% of the first pass), as in the partition's egq-21 and egq-23, so the round needs a full detailed route (oqs-35).
+- Probes of the partition that were not taken: slew repair aimed at 55% of the limit (egq-29), the whole trunk routed first on M5-M6 (egq-30), slew and hold repair with an incremental global route on the routed partition (egq-31), the long nets routed first (egq-32: -22.2 ps at global route, but the detailed route still at 50 violations after 3 h 20 min, unfinished) the same with the first pass's wires counted in the main pass (egq-33: routed without violation in 50 min, but -250.7 ps after extraction against release-02's -101.8 ps), and the read data selects placed by their loads (egq-34: 130 setup misses against 244, but the worst path 6.5 ps worse, kept on a branch).
 
 With these, both levels pass `signoff run --only lock,design,bench,mutants,coverage` (rtl-05, bench-03), and the synthesized top passes its early sign-off.
 
@@ -136,15 +139,15 @@ The project's own checks (`make own-checks`, which `make signoff` runs after bot
 
 Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, apart from the short core reset, which main has fixed.
 
-- Top setup: -770.0 ps at SS on 870 endpoints in release-02; on main -238.9 ps on 607 endpoints (oqs-32), met at TT and FF. The worst is the credit limits' read, which now crosses `u_egq1` once, but whose 16-to-1 mux and the wire up to `credit_value` in the north strip still take 1.22 ns; `credit_value` held beside the mux was not tried. The admission counts into the arbiter's outstanding counts follow. Output setup -47.2 ps on `scan_out[6]`.
-- Top hold: -22.8 ps at FF on 59 endpoints in release-02, -4.7 ps on 6 in oqs-32. Flat timing across both levels reads -66.8 ps at FF in release-02 and -28.3 ps with oqs-32's top, and no timing repair runs after routing.
+- Top setup: -770.0 ps at SS on 870 endpoints in release-02; on main -183.7 ps on 364 endpoints (oqs-33), met at TT and FF, and -169.6 ps on 222 after an ECO round that breaks the clock slew limit (oqs-35). The worst paths are `admitted_unicast`'s own cycle, which now carries the wire into the arbiter, the register writes through an index decode shared by limits in both strips, the ports' credit inputs into the outstanding counts, and `ready_level`'s data input. Output setup -41.9 ps on `scan_out[3]`.
+- Top hold: -22.8 ps at FF on 59 endpoints in release-02, -15.6 ps on 6 in oqs-33. Flat timing across both levels reads -66.8 ps at FF in release-02 and -42.2 ps with oqs-33's top, and no timing repair runs after routing in the default flow.
 - Partition setup and hold: -101.8 ps at SS on the scheduler's deficits into the read metadata, and -19.7 ps at FF on scan links into port 3's link FIFO, whose gates are the routed tree's latest leaves (release-02, as egq-25).
-- Slew: 3,052 data pins over 80 ps in the partition, repeater nets that the route takes round the bank columns (egq-26); 4,753 at the top in release-02, 4,706 in oqs-32 with the worst down from 1.115 ns to 296.0 ps, in the south strip. Five probes of the partition's slew and routing failed (egq-26, egq-29, egq-31, egq-32, egq-33), and no repair runs on the routed levels.
-- Clock: 803.7 ps of insertion and 146.5 ps of skew across the levels at SS (release-02; 793.6 ps and 142.6 ps with oqs-32's top), against 600 ps and 100 ps. The spine reaches the partition pins at 396.9 to 429.8 ps in release-02 (392.7 to 442.9 ps in oqs-32) and the partition's tree adds 260 to 330 ps; the plan's 330 ps and 250 ps were not met (oqs-21, egq-25, egq-28).
-- Clock-trunk layers: 292 violations in the partition, 180 of them (360 of 565 um) on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30); 73 at the top, 171.8 um beyond pin access (release-02), 93 and 253.3 um in oqs-32.
+- Slew: 3,052 data pins over 80 ps in the partition, repeater nets that the route takes round the bank columns (egq-26); 4,753 at the top in release-02, 4,741 in oqs-33 with the worst 310.3 ps, in the south strip, and 2,235 after the ECO round of oqs-35. Five probes of the partition's slew and routing failed (egq-26, egq-29, egq-31, egq-32, egq-33), and no repair runs on the routed levels in the default flow.
+- Clock: 803.7 ps of insertion and 146.5 ps of skew across the levels at SS (release-02; 792.4 ps and 153.2 ps with oqs-33's top), against 600 ps and 100 ps. The spine reaches the partition pins at 396.9 to 429.8 ps in release-02 (380.9 to 436.5 ps in oqs-33) and the partition's tree adds 260 to 330 ps; the plan's 330 ps and 250 ps were not met (oqs-21, egq-25, egq-28).
+- Clock-trunk layers: 292 violations in the partition, 180 of them (360 of 565 um) on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30); 73 at the top, 171.8 um beyond pin access (release-02), 80 and 161.9 um in oqs-33.
 - The top's outline is 4.28:1 against about 5:1 (design review R23).
 - The partition's views carry only the latest clock-to-output, so hold through the partitions' outputs reads up to 30 ps optimistic at the top (`make check-views`); flat timing covers it.
 - Release 1.0's RTL fails `test=core_reset` with core resets shorter than one `hclk` cycle (bench-02); main fixes it (rtl-04).
-- The top's sign-off has not reached a verdict: the release run was stopped with its DRC through 88 of 578 windows in 64 minutes on four cores, about seven hours at that rate, and its level and goal checks not reached. DRC has not been run to its end on a routed top since oqs-12.
-- The top's clock slew is 259.4 ps at TT on the clock pin of one scan lockup latch, against 60 ps, in release 1.0. On main the tree stage moves every lockup latch next to a leaf buffer (04e3bbf), and oqs-31 and oqs-32 pass every clock item of sign-off.
-- A repair round on the routed top needs a full detailed route, since the router's incremental mode explodes once untouched nets keep their wires (oqs-28).
+- The top's sign-off has not reached a verdict in one whole run: the release run was stopped in its DRC. On main, oqs-33's routed top passes DRC (578 windows, 64 minutes on four cores) and 13 layout and logic checks in separate subsets; its level check stays open while the partition's own run is OPEN.
+- The top's clock slew is 259.4 ps at TT on the clock pin of one scan lockup latch, against 60 ps, in release 1.0. On main the tree stage moves every lockup latch next to a leaf buffer (04e3bbf), and oqs-31 to oqs-33 pass every clock item of sign-off.
+- A repair round on the routed top needs a full detailed route, since the router's incremental mode explodes once untouched nets keep their wires (oqs-28). The ECO stage does that now, but its round broke the clock slew limit on six clock pins (oqs-35), so it stays off.
