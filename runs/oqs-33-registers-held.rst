@@ -158,3 +158,7 @@ sign-off does not judge, which stock blocks break too). Its only failure was
 the pending row ``oqs:drc``, under which nothing failed any more, and the row
 was removed. The last DRC of a routed top before this was oqs-12's, with 408
 markers from a detailed route cut to two iterations.
+
+The worst setup path is copied in ``runs/oqs-33-worst-setup.txt``. The
+picture ``doc/images/oqs33_routed.png`` was drawn by
+``make picture-oqs PICTURE_OUT=doc/images/oqs33_routed.png``.
