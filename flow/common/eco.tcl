@@ -103,30 +103,6 @@ proc eco_touched_nets {snapshot} {
   return $touched
 }
 
-# nets named in a detailed-route violation report
-proc eco_violation_nets {report} {
-  set block [ord::get_db_block]
-  set nets {}
-  if {![file exists $report]} {
-    error "no violation report $report"
-  }
-  set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet [string map {\\ {}} $name]]
-      if {$net eq "NULL"} {
-        set net [$block findNet $name]
-      }
-      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  close $stream
-  utl::info FLW 933 "eco: [llength $nets] nets named in [file tail $report]"
-  return $nets
-}
-
 # worst setup and hold slack and total negative setup slack at each corner,
 # violating endpoints, and slew and capacitance violations
 proc eco_report {label file} {

@@ -81,64 +81,10 @@ foreach net [$block getNets] {
   }
 }
 
-set leaf_pins {}
-foreach pin [all_registers -clock_pins] {
-  set db_pin [sta::sta_to_db_pin $pin]
-  if {[[[$db_pin getInst] getMaster] getName] eq $oqs_partition_master} continue
-  dict set leaf_pins [$db_pin getId] 1
-}
-set trunk_nets {}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-if {$trunk_rule eq "NULL"} {
-  set widths {}
-  set spacings {}
-  foreach name [split [string map {- " "} $oqs_clock_trunk_layers]] {
-    set layer [[ord::get_db_tech] findLayer $name]
-    lappend widths $name [ord::dbu_to_microns [$layer getWidth]]
-    lappend spacings $name [ord::dbu_to_microns [$layer getSpacing]]
-  }
-  create_ndr -name clock_trunk -width $widths -spacing $spacings
-  set trunk_rule [$block findNonDefaultRule clock_trunk]
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $leaf_pins [$iterm getId]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {$leaf} continue
-  $net setNonDefaultRule $trunk_rule
-  lappend trunk_nets $net
-}
-
 set_global_routing_layer_adjustment $oqs_signal_layers $oqs_layer_adjustment
 set_global_routing_layer_adjustment $oqs_global_route_closed 1.0
-source $common/wide_nets.tcl
-set wide_report $reports/5_3_eco_wide_congestion.rpt
-file delete $wide_report
-set_routing_layers -signal $oqs_trunk_route_layers -clock $oqs_clock_trunk_layers
-route_wide_nets_first [split [string map {- " "} $oqs_clock_trunk_layers]] $wide_report
-if {[file exists $wide_report] && [file size $wide_report] > 0} {
-  error "clock trunk short of room on $oqs_clock_trunk_layers, see $wide_report"
-}
-set_routing_layers -signal $oqs_global_route_layers -clock $oqs_clock_trunk_layers
-source [file join [file dirname [file normalize [info script]]] crossing_nets.tcl]
-source $common/first_nets.tcl
-set crossing_report $reports/5_3_eco_crossing_congestion.rpt
-file delete $crossing_report
-route_nets_first [crossing_nets $oqs_partition_master] {M7} $crossing_report
-if {[file exists $crossing_report] && [file size $crossing_report] > 0} {
-  error "nets between the strips short of room, see $crossing_report"
-}
-global_route -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
-release_wide_nets
-release_first_nets
-foreach net $trunk_nets {
-  $net setNonDefaultRule NULL
-}
+source [file join [file dirname [file normalize [info script]]] route_order.tcl]
+route_in_order [trunk_leaf_pins $oqs_partition_master] $reports/5_3_eco
 write_db $results/5_3_eco_grt.odb
 
 # The global route takes M8 over the partitions; the detailed route keeps to

@@ -39,27 +39,10 @@ repair_timing -hold -hold_margin $oqs_hold_margin -allow_setup_violations
 # in release-02). A cell with such a trunk input moves sideways off the M7
 # pair and is legalized with the rest.
 set block [ord::get_db_block]
-# Trunk nets are the clock nets that clock no register, latch or SRAM
-# directly; a partition's clock pin is a trunk end, not a leaf. The trunk-layer
-# report takes the same definition. Both the move below and the trunk rule
-# further down use this one test.
-set leaf_pins {}
-foreach pin [all_registers -clock_pins] {
-  set db_pin [sta::sta_to_db_pin $pin]
-  if {[[[$db_pin getInst] getMaster] getName] eq $oqs_partition_master} continue
-  dict set leaf_pins [$db_pin getId] 1
-}
-proc trunk_net {net leaf_pins} {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[dict exists $leaf_pins [$iterm getId]]} {
-      return 0
-    }
-  }
-  return 1
-}
+# Both the move below and the trunk rule of the global route use one test of
+# a trunk net (route_order.tcl).
+source [file join [file dirname [file normalize [info script]]] route_order.tcl]
+set leaf_pins [trunk_leaf_pins $oqs_partition_master]
 set clear [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
 set spans {M6 {} M7 {}}
 foreach net [$block getNets] {
@@ -129,64 +112,7 @@ set_routing_layers -signal $oqs_global_route_layers -clock $oqs_clock_trunk_laye
 set_global_routing_layer_adjustment $oqs_signal_layers $oqs_layer_adjustment
 set_global_routing_layer_adjustment $oqs_global_route_closed 1.0
 
-# trunk nets
-# as defined with the move above
-# The router's clock layer range did not keep them on M6 and M7 (in oqs-19
-# the spine's last segment took M2 to M5 to its partition pin), so the trunk
-# nets without the spine's rule take one of minimum width for the first pass
-# below. It is taken off again before the detailed route.
-set widths {}
-set spacings {}
-foreach name [split [string map {- " "} $oqs_clock_trunk_layers]] {
-  set layer [[ord::get_db_tech] findLayer $name]
-  lappend widths $name [ord::dbu_to_microns [$layer getWidth]]
-  lappend spacings $name [ord::dbu_to_microns [$layer getSpacing]]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {![trunk_net $net $leaf_pins] || [$net getNonDefaultRule] ne "NULL"} continue
-  $net setNonDefaultRule $trunk_rule
-  lappend trunk_nets $net
-}
-utl::info FLW 942 "[llength $trunk_nets] trunk nets take the rule clock_trunk for the first pass"
-
-# trunk first
-# A 0.16 um wire takes five of the six M6 or M7 tracks that a gcell offers
-# after the adjustment, so among all the other nets the spine and the south
-# drops stayed short of room (oqs-19). The trunk is routed first and alone on
-# its own layers, because with the lower layers open the router took 45 wide
-# nets down to M2 to M5 there, and no overflow may be left in it.
-source $common/wide_nets.tcl
-set wide_report $reports/5_1_wide_congestion.rpt
-file delete $wide_report
-set_routing_layers -signal $oqs_trunk_route_layers -clock $oqs_clock_trunk_layers
-route_wide_nets_first [split [string map {- " "} $oqs_clock_trunk_layers]] $wide_report
-if {[file exists $wide_report] && [file size $wide_report] > 0} {
-  error "clock trunk short of room on $oqs_clock_trunk_layers, see $wide_report"
-}
-set_routing_layers -signal $oqs_global_route_layers -clock $oqs_clock_trunk_layers
-
-# nets between the strips
-# They run over the partitions on M7 only when routed alone (oqs-29), so
-# they are routed next, on the signal layers, with the trunk's room kept.
-source [file join [file dirname [file normalize [info script]]] crossing_nets.tcl]
-source $common/first_nets.tcl
-set crossing_report $reports/5_1_crossing_congestion.rpt
-file delete $crossing_report
-route_nets_first [crossing_nets $oqs_partition_master] {M7} $crossing_report
-if {[file exists $crossing_report] && [file size $crossing_report] > 0} {
-  error "nets between the strips short of room, see $crossing_report"
-}
-
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
-
-release_wide_nets
-release_first_nets
-foreach net $trunk_nets {
-  $net setNonDefaultRule NULL
-}
+route_in_order $leaf_pins $reports/5_1
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

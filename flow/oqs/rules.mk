@@ -7,6 +7,8 @@ OQS_RTL ?= rtl/oqs_pkg.sv rtl/ram_256x32.sv rtl/clock_gate.sv rtl/sync_cell.sv r
 OQS_SDC ?= constraints/oqs_func.sdc constraints/oqs_shift.sdc
 OQS_COMMON := flow/common/stage.tcl flow/common/scan.tcl flow/common/derate.tcl
 OQS_ROUTE_INPUTS := flow/common/clock.tcl flow/oqs/settings_route.tcl
+# the global route's order, which the route stage and the ECO round share
+OQS_ROUTE_ORDER := flow/oqs/route_order.tcl flow/common/wide_nets.tcl flow/oqs/crossing_nets.tcl flow/common/first_nets.tcl
 
 # partition views, from make egq-abstract
 # CI does not build the abstract, so there the partition's ports come from its
@@ -70,13 +72,13 @@ $(OQS_DIR)/stamps/cts.sum: FORCE
 	@$(call oqs_stamp,flow/oqs/cts.tcl flow/oqs/clock_spine.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/grt.sum: FORCE
-	@$(call oqs_stamp,flow/oqs/global_route.tcl flow/common/wide_nets.tcl flow/oqs/crossing_nets.tcl flow/common/first_nets.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
+	@$(call oqs_stamp,flow/oqs/global_route.tcl $(OQS_ROUTE_ORDER) $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/route.sum: FORCE
 	@$(call oqs_stamp,flow/oqs/detail_route.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/eco.sum: FORCE
-	@$(call oqs_stamp,flow/oqs/eco.tcl flow/oqs/settings_eco.tcl flow/common/eco.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
+	@$(call oqs_stamp,flow/oqs/eco.tcl flow/oqs/settings_eco.tcl flow/common/eco.tcl $(OQS_ROUTE_ORDER) $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/final.sum: FORCE
 	@$(call oqs_stamp,flow/oqs/final.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS),routed $(OQS_ROUTED))
