@@ -42,7 +42,7 @@ Release 1.0 is commit bde1304. Its figures come from one run of `make -j2 signof
 
 ## Since release 1.0
 
-Main has moved on from release 1.0 in the RTL, the bench and the top's flow. The table above stays release-02's. oqs-33 rebuilt both levels from an empty build folder at 317d935: the partition on release-02's flow, where it repeats release-02's figures, and the top on rtl-06's RTL with the registers of the credit read and of admission's grant requests held where their paths want them. It ran the partition's whole sign-off (`SIGNOFF OPEN egq`, open on slack and slew, as release-02) and four subsets of the top's (`signoff run --only`, not a whole run):
+Main has moved on from release 1.0 in the RTL, the bench and the top's flow. The table above stays release-02's. oqs-33 rebuilt both levels from an empty build folder at 317d935: the partition on release-02's flow, where it repeats release-02's figures, and the top on rtl-06's RTL with the registers of the credit read and of admission's grant requests held where their paths want them. It ran the partition's whole sign-off (`SIGNOFF OPEN egq`, open on slack and slew, as release-02) and four subsets of the top's (`signoff run --only`, not a whole run). The commits after 317d935 change the ECO stage, which is off by default, and move the global route's order into `flow/oqs/route_order.tcl`; the route stage run again on oqs-33's tree database gives the same slack, hold and iteration count.
 
 | target | limit | measured in oqs-33 (commit 317d935) |
 |---|---|---|
