@@ -78,3 +78,6 @@ egq-36-vt-partition,swap stage (clock cells SLVT; stage extraction),21.0,0,-21.5
 egq-36-vt-partition,sign-off,20.5,0,-16.3,,0,20140
 egq-38-eco-hold,ECO detailed route,,,,,0,20235
 egq-38-eco-hold,second swap stage (stage extraction),20.3,0,4.2,,,20235
+egq-39-eco-rule-nets,ECO detailed route,,,,,0,20235
+egq-39-eco-rule-nets,second swap stage (stage extraction),20.5,0,7.1,,,20235
+egq-39-eco-rule-nets,sign-off (SS setup; FF hold),20.2,0,11.0,,0,20235

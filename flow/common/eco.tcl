@@ -74,7 +74,7 @@ proc eco_legalize {snapshot} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  utl::info FLW 931 "eco: [llength $locked] cells held in place"
+  utl::info FLW 950 "eco: [llength $locked] cells held in place"
 }
 
 # signal nets whose pins changed or moved since the snapshot
@@ -99,8 +99,186 @@ proc eco_touched_nets {snapshot} {
       lappend touched $net
     }
   }
-  utl::info FLW 932 "eco: [dict size $changed] cells changed, [llength $touched] nets to route again"
+  utl::info FLW 951 "eco: [dict size $changed] cells changed, [llength $touched] nets to route again"
   return $touched
+}
+
+# Nets with a non-default rule that hold wires.
+#
+# The detailed router, run on a database that holds routes already, reads
+# the wide segments of a rule net as if they were of the layer's own width:
+# in egq-38 it routed new signal wires 24 nm beside the clock's 0.12 um M5
+# wires, where the technology's table asks 72 nm for a wire wider than
+# 0.025 um, and its own count stayed at none, while sign-off's routing check
+# found 51 such violations. It also wrote every such net back without the
+# taper flags of its pin segments (2,396 tapered elements in the DEF before
+# the route, 1,097 after), so that those took the rule's width. The ECO
+# round therefore routes the rule nets again from their guides with the
+# touched nets, so that the router knows their width.
+proc eco_rule_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+    if {[$net getWire] eq "NULL"} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Every net in the list must have guides for the detailed router.
+proc eco_require_guides {nets} {
+  set bare {}
+  foreach net $nets {
+    if {![llength [$net getGuides]]} {
+      lappend bare [$net getName]
+    }
+  }
+  if {[llength $bare]} {
+    error "eco: [llength $bare] nets without guides: [lrange $bare 0 4]"
+  }
+}
+
+# Pins over the slew limit, from OpenSTA's report, as a list of
+# {pin slew} pairs.
+proc eco_slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set log [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $log "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)} $line -> pin slew]} {
+      lappend pins [list $pin $slew]
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "eco: read [llength $pins] slew violators of [sta::max_slew_violation_count] from the report"
+  }
+  return $pins
+}
+
+# The next drive of a buffer or an inverter, in the same threshold voltage,
+# `steps` sizes up the family's ladder, or "" at its top.
+proc eco_bigger_cell {master steps} {
+  set ladders {
+    BUF {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    INV {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  }
+  if {![regexp {^((BUF|INV)x\d+f?)_(ASAP7_75t_\w+)$} $master -> size family flavour]} {
+    return ""
+  }
+  set ladder [dict get $ladders $family]
+  # the largest size on the ladder whose drive is at most the cell's own, so
+  # that sizes off the ladder (BUFx4, BUFx12) join it there
+  regexp {x(\d+)} $size -> own
+  set at -1
+  foreach step $ladder {
+    regexp {x(\d+)} $step -> drive
+    if {$drive > $own} break
+    incr at
+  }
+  set to [expr {min($at + $steps, [llength $ladder] - 1)}]
+  if {$to <= $at} {
+    return ""
+  }
+  return "[lindex $ladder $to]_$flavour"
+}
+
+# Drivers of nets over the slew limit that are buffers or inverters are made
+# larger, `steps` sizes a round, while a round still fixes pins. A route
+# that detours round the SRAM columns is slow because its driver is small:
+# on egq-36's routed partition, 1,153 of the 1,167 nets over the limit had a
+# buffer or an inverter of drive 2 to 6 for a driver, and one of drive 12
+# took the count from 1,868 pins to 513 on the extracted parasitics. The
+# net's own parasitics stay those read from the SPEF, since its wire is
+# kept; the new cell's pin may move, which the ECO's route mends. A swap of
+# cells leaves the parasitics' state inconsistent for repair (EST-0104), so
+# the placement estimates are set up and `spef` is read again after it.
+proc eco_upsize_slew_drivers {steps rounds spef} {
+  set block [ord::get_db_block]
+  set resized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set before [sta::max_slew_violation_count]
+    set drivers {}
+    foreach violator [eco_slew_violators] {
+      set iterm [$block findITerm [lindex $violator 0]]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          dict set drivers [[$driver getInst] getName] 1
+        }
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {[$inst isDoNotTouch]} continue
+      set bigger [eco_bigger_cell [[$inst getMaster] getName] $steps]
+      if {$bigger eq "" || [get_lib_cells -quiet */$bigger] eq ""} continue
+      replace_cell $name $bigger
+      incr changed
+    }
+    set after [sta::max_slew_violation_count]
+    utl::info FLW 953 "eco: upsizing round $round: $changed drivers larger, pins over the slew limit $before to $after"
+    incr resized $changed
+    if {!$changed || $after >= $before} break
+  }
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  utl::info FLW 954 "eco: $resized drivers made larger, pins over the slew limit now [sta::max_slew_violation_count]"
+  return $resized
+}
+
+# Nets that stay over the slew limit once their driver is large are long
+# single-load routes: on egq-36's partition after the upsizing, 432 of the
+# 463 nets left had one load, a driver of drive 10 to 24 and a route of
+# 128 um at the median, round the SRAM columns. Each such net gets a buffer
+# half way between its driver and its load, which legalization moves out of
+# any SRAM, so that each half of the route is driven on its own. Nets of
+# several loads are left. `spef` is read again afterwards, as above.
+proc eco_split_long_nets {cell spef} {
+  set block [ord::get_db_block]
+  set split 0
+  set before [sta::max_slew_violation_count]
+  set nets {}
+  foreach violator [eco_slew_violators] {
+    set iterm [$block findITerm [lindex $violator 0]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    dict set nets [$net getName] $net
+  }
+  dict for {name net} $nets {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2} continue
+    set driver ""
+    set load ""
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        set load $iterm
+      }
+    }
+    if {$driver eq "" || $load eq ""} continue
+    lassign [$driver getAvgXY] ok x0 y0
+    lassign [$load getAvgXY] ok1 x1 y1
+    if {!$ok || !$ok1} continue
+    set x [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]
+    incr split
+    insert_buffer -net $name -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco_split_$split -net_name eco_split_net_$split
+  }
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  utl::info FLW 955 "eco: $split long nets split by a buffer, pins over the slew limit $before, now [sta::max_slew_violation_count] with the new halves estimated"
+  return $split
 }
 
 # worst setup and hold slack and total negative setup slack at each corner,

@@ -56,10 +56,18 @@ set_routing_layers -signal $egq_signal_layers -clock $egq_clock_trunk_layers
 foreach {layer adjustment} $egq_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+if {!$egq_eco_full_global_route} {
+  global_route -start_incremental
+}
 
 # repair
 set snapshot [eco_snapshot]
+if {$egq_eco_upsize_rounds} {
+  eco_upsize_slew_drivers $egq_eco_upsize_steps $egq_eco_upsize_rounds $results/$source.spef
+}
+if {$egq_eco_split_cell ne ""} {
+  eco_split_long_nets $egq_eco_split_cell $results/$source.spef
+}
 if {$egq_eco_slew_repair} {
   repair_design -slew_margin $egq_eco_slew_margin -cap_margin $egq_eco_cap_margin
 }
@@ -72,13 +80,29 @@ global_connect
 check_placement -verbose
 check_supplies 0
 
-# routing of the touched nets
-foreach net [eco_touched_nets $snapshot] {
+# routing of the touched nets, and of the nets with a non-default rule
+# (eco_rule_nets in flow/common/eco.tcl says why)
+set rule_nets [eco_rule_nets]
+utl::info FLW 952 "eco: [llength $rule_nets] nets with a non-default rule routed again"
+foreach net [concat [eco_touched_nets $snapshot] $rule_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/5_5_eco_congestion.rpt
+if {$egq_eco_full_global_route} {
+  # every net's guides anew, in the route stage's order (global_route.tcl);
+  # the wires of the nets not destroyed above stay
+  source $common/wide_nets.tcl
+  route_wide_nets_first [split [string map {- " "} $egq_clock_trunk_layers]] $reports/5_5_eco_wide_congestion.rpt
+  global_route -congestion_iterations $egq_eco_congestion_iterations \
+    -congestion_report_file $reports/5_5_eco_congestion.rpt -verbose
+  release_wide_nets
+} else {
+  set congestion [expr {$egq_eco_allow_congestion ? "-allow_congestion" : ""}]
+  global_route -end_incremental -congestion_iterations $egq_eco_congestion_iterations {*}$congestion \
+    -congestion_report_file $reports/5_5_eco_congestion.rpt -verbose
+}
+eco_require_guides $rule_nets
 write_db $results/5_5_eco_grt.odb
 
 detailed_route \

@@ -104,8 +104,8 @@ $(EGQ_DIR)/5_4_vt.odb: $(EGQ_DIR)/5_route.odb $(EGQ_DIR)/stamps/vt.sum
 	$(call egq_vt,5_route,5_4_vt)
 	$(call egq_vt_apply,5_route,5_4_vt)
 
-# slew and hold repair on the swapped partition, with a route of the touched
-# nets only
+# hold repair (and slew repair where settings_eco.tcl asks for it) on the
+# swapped partition, with a route of the touched nets and the rule nets
 $(EGQ_DIR)/5_5_eco.odb: $(EGQ_DIR)/5_4_vt.odb $(EGQ_DIR)/stamps/eco.sum
 	$(call egq_run,eco,$(EGQ_ROUTE_THREADS),5_5_eco) EGQ_ECO_SOURCE=5_4_vt
 
@@ -115,12 +115,12 @@ $(EGQ_DIR)/5_6_vt.odb: $(EGQ_DIR)/5_5_eco.odb $(EGQ_DIR)/stamps/vt2.sum
 	$(call egq_vt_apply,5_5_eco,5_6_vt)
 
 # The final stage takes the first swaps' database; with EGQ_ECO=1 the last
-# swaps' after the ECO round, and with EGQ_VT=0 the detailed route's. The
-# round meets hold, but its detailed route left 51 spacing violations on M5
-# and M6 beside the clock's wide wires, which its own check did not count and
-# sign-off's routing check found (egq-38), so it is off by default.
+# swaps' after the ECO round (the default), and with EGQ_VT=0 the detailed
+# route's. The round meets hold; it routes the clock's rule nets again with
+# the touched nets, since with their wires kept its detailed route left 51
+# spacing violations beside them (egq-38, egq-39).
 EGQ_VT ?= 1
-EGQ_ECO ?= 0
+EGQ_ECO ?= 1
 EGQ_ROUTED = $(if $(filter 1,$(EGQ_VT)),$(if $(filter 1,$(EGQ_ECO)),5_6_vt,5_4_vt),5_route)
 
 $(EGQ_DIR)/6_final.odb: $(EGQ_DIR)/$(EGQ_ROUTED).odb $(EGQ_DIR)/stamps/final.sum

@@ -62,6 +62,12 @@ global_route -start_incremental
 
 # repair
 set snapshot [eco_snapshot]
+if {$oqs_eco_upsize_rounds} {
+  eco_upsize_slew_drivers $oqs_eco_upsize_steps $oqs_eco_upsize_rounds $results/$source.spef
+}
+if {$oqs_eco_split_cell ne ""} {
+  eco_split_long_nets $oqs_eco_split_cell $results/$source.spef
+}
 if {$oqs_eco_slew_repair} {
   repair_design -slew_margin $oqs_eco_slew_margin -cap_margin $oqs_eco_cap_margin
 }
@@ -74,13 +80,19 @@ global_connect
 check_placement -verbose
 check_supplies 0
 
-# routing of the touched nets
-foreach net [eco_touched_nets $snapshot] {
+# routing of the touched nets, and of the nets with a non-default rule
+# (eco_rule_nets in flow/common/eco.tcl says why)
+set rule_nets [eco_rule_nets]
+utl::info FLW 952 "eco: [llength $rule_nets] nets with a non-default rule routed again"
+foreach net [concat [eco_touched_nets $snapshot] $rule_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/5_5_eco_congestion.rpt
+set congestion [expr {$oqs_eco_allow_congestion ? "-allow_congestion" : ""}]
+global_route -end_incremental -congestion_iterations $oqs_eco_congestion_iterations {*}$congestion \
+  -congestion_report_file $reports/5_5_eco_congestion.rpt -verbose
+eco_require_guides $rule_nets
 write_db $results/5_5_eco_grt.odb
 
 set_routing_layers -signal $oqs_signal_layers -clock $oqs_clock_trunk_layers

@@ -176,13 +176,12 @@ $(OQS_DIR)/5_6_vt.odb: $(OQS_DIR)/5_5_eco.odb $(OQS_DIR)/stamps/vt2.sum
 	$(call oqs_vt_apply,5_5_eco,5_6_vt)
 
 # The final stage takes the first swaps' database; with OQS_ECO=1 the last
-# swaps' after the ECO round, and with OQS_VT=0 the detailed route's. The
-# round meets hold at every corner, but its detailed route left a spacing
-# violation beside the clock spine's wide wire, which sign-off's routing
-# check found (oqs-37), as the partition's round did (egq-38), so it is off by
-# default.
+# swaps' after the ECO round (the default), and with OQS_VT=0 the detailed
+# route's. The round meets hold at every corner; it routes the clock spine's
+# rule nets again with the touched nets, since with their wires kept its
+# detailed route left a spacing violation beside the spine (oqs-37, oqs-38).
 OQS_VT ?= 1
-OQS_ECO ?= 0
+OQS_ECO ?= 1
 OQS_ROUTED = $(if $(filter 1,$(OQS_VT)),$(if $(filter 1,$(OQS_ECO)),5_6_vt,5_4_vt),5_route)
 
 $(OQS_DIR)/6_final.odb: $(OQS_DIR)/$(OQS_ROUTED).odb $(OQS_DIR)/stamps/final.sum

@@ -6,3 +6,17 @@ set oqs_eco_slew_margin 10
 set oqs_eco_cap_margin 10
 set oqs_eco_hold_margin 10
 set oqs_eco_route_iterations 64
+
+# Drivers of nets over the slew limit that are buffers or inverters are made
+# larger before any repair (eco_upsize_slew_drivers in flow/common/eco.tcl),
+# the given sizes a round for at most the given rounds; 0 rounds leaves them.
+set oqs_eco_upsize_steps 2
+set oqs_eco_upsize_rounds 0
+# Long single-load nets still over the limit then get a buffer of this cell
+# half way (eco_split_long_nets); empty leaves them.
+set oqs_eco_split_cell ""
+# The incremental global route of the touched nets: its congestion
+# iterations, and whether overflow that they leave goes to the detailed
+# router.
+set oqs_eco_congestion_iterations 50
+set oqs_eco_allow_congestion 0
