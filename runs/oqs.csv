@@ -109,3 +109,5 @@ oqs-36-vt-top,sign-off timing checks (SS setup; FF hold),-21.9,-119,-14.9,,,
 oqs-37-eco-hold,ECO detailed route,,,,,0,
 oqs-37-eco-hold,second swap stage (stage extraction),-14.3,-19.8,0.2,,,
 oqs-37-eco-hold,sign-off timing checks (SS setup; FF hold),-15.2,-21.6,9.3,,,
+oqs-38-eco-rule-nets,ECO detailed route,,,,,0,
+oqs-38-eco-rule-nets,second swap stage (stage extraction),-15.4,-22.0,0.1,,,
