@@ -81,22 +81,31 @@ check_placement -verbose
 check_supplies 0
 
 # routing of the touched nets, and of the nets with a non-default rule
-# (eco_rule_nets in flow/common/eco.tcl says why)
+# (eco_rule_nets in flow/common/eco.tcl says why). With the full global
+# route the rule nets' wires go only after it, so that they keep the route
+# stage's guides: routed again from new guides that did not see the kept
+# wires, the trunk from the centre to one quadrant took 140 ps at FF and
+# hold fell to -98.7 ps (egq-41).
 set rule_nets [eco_rule_nets]
 utl::info FLW 952 "eco: [llength $rule_nets] nets with a non-default rule routed again"
-foreach net [concat [eco_touched_nets $snapshot] $rule_nets] {
+set destroyed [eco_touched_nets $snapshot]
+if {!$egq_eco_full_global_route} {
+  lappend destroyed {*}$rule_nets
+}
+foreach net $destroyed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 if {$egq_eco_full_global_route} {
-  # every net's guides anew, in the route stage's order (global_route.tcl);
-  # the wires of the nets not destroyed above stay
-  source $common/wide_nets.tcl
-  route_wide_nets_first [split [string map {- " "} $egq_clock_trunk_layers]] $reports/5_5_eco_wide_congestion.rpt
+  # A global route of the nets without wires, which are the touched nets
+  # alone while the rule nets keep theirs; the rule nets then lose their
+  # wires and keep the route stage's guides.
   global_route -congestion_iterations $egq_eco_congestion_iterations \
     -congestion_report_file $reports/5_5_eco_congestion.rpt -verbose
-  release_wide_nets
+  foreach net $rule_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
 } else {
   set congestion [expr {$egq_eco_allow_congestion ? "-allow_congestion" : ""}]
   global_route -end_incremental -congestion_iterations $egq_eco_congestion_iterations {*}$congestion \

@@ -104,10 +104,12 @@ $(EGQ_DIR)/5_4_vt.odb: $(EGQ_DIR)/5_route.odb $(EGQ_DIR)/stamps/vt.sum
 	$(call egq_vt,5_route,5_4_vt)
 	$(call egq_vt_apply,5_route,5_4_vt)
 
-# hold repair (and slew repair where settings_eco.tcl asks for it) on the
-# swapped partition, with a route of the touched nets and the rule nets
+# slew repair by larger drivers and split long nets, and hold repair, on the
+# swapped partition, with a route of the touched nets and the rule nets; on
+# four threads, as egq-41 ran it, so that the default build repeats it
+EGQ_ECO_THREADS ?= 4
 $(EGQ_DIR)/5_5_eco.odb: $(EGQ_DIR)/5_4_vt.odb $(EGQ_DIR)/stamps/eco.sum
-	$(call egq_run,eco,$(EGQ_ROUTE_THREADS),5_5_eco) EGQ_ECO_SOURCE=5_4_vt
+	$(call egq_run,eco,$(EGQ_ECO_THREADS),5_5_eco) EGQ_ECO_SOURCE=5_4_vt
 
 # swaps again, for what the round's repair and route changed
 $(EGQ_DIR)/5_6_vt.odb: $(EGQ_DIR)/5_5_eco.odb $(EGQ_DIR)/stamps/vt2.sum
