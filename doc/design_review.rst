@@ -102,7 +102,9 @@ project that has not run yet.
        (release-02). With the partition's clock cells made SLVT after
        routing, as the fix allows, the partition's tree takes 282.4 ps with
        63.8 ps of skew (egq-36) and both levels insert 738.9 ps with 130.3 ps
-       (oqs-36). Still fails
+       (oqs-36). With the ECO round at both levels, the partition's tree
+       takes 274.9 ps with 61.7 ps of skew (egq-39) and both levels insert
+       744.1 ps with 134.1 ps (oqs-39). Still fails
    * - R7
      - Two partition dequeue buses side by side (about 1,108 wires) needed 101%
        of the M4 and M6 tracks of the 30 um south strip, before power and pin

@@ -43,7 +43,9 @@ wires of the nets with a non-default rule together with those of the touched
 nets (``eco_rule_nets`` in ``flow/common/eco.tcl``), and the detailed router
 routes them again from their guides, as in the route stage, where it knows
 their width and tapers. A check stops the stage if any of them has no guide
-(``eco_require_guides``). The round is on by default at both levels
+(``eco_require_guides``); on this run's ``5_5_eco_grt.odb`` it passes the
+149 rule nets and fails once the guides of one of them are destroyed
+(``clktrunk_root_out``). The round is on by default at both levels
 (``EGQ_ECO=1``, ``OQS_ECO=1``).
 
 Run

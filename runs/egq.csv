@@ -81,3 +81,7 @@ egq-38-eco-hold,second swap stage (stage extraction),20.3,0,4.2,,,20235
 egq-39-eco-rule-nets,ECO detailed route,,,,,0,20235
 egq-39-eco-rule-nets,second swap stage (stage extraction),20.5,0,7.1,,,20235
 egq-39-eco-rule-nets,sign-off (SS setup; FF hold),20.2,0,11.0,,0,20235
+egq-40-eco-upsize-repair,ECO repair (changed nets estimated; global route stopped),21.0,0,10.0,,,
+egq-41-eco-split-long-nets,second swap stage (stage extraction; variant A),22.5,0,-98.7,,,20484
+egq-41-eco-split-long-nets,second swap stage (stage extraction; variant B),20.1,0,3.3,,,
+egq-41-eco-split-long-nets,sign-off timing and routing checks (variant B; SS setup; FF hold),20.7,0,8.5,,0,

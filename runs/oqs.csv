@@ -111,3 +111,7 @@ oqs-37-eco-hold,second swap stage (stage extraction),-14.3,-19.8,0.2,,,
 oqs-37-eco-hold,sign-off timing checks (SS setup; FF hold),-15.2,-21.6,9.3,,,
 oqs-38-eco-rule-nets,ECO detailed route,,,,,0,
 oqs-38-eco-rule-nets,second swap stage (stage extraction),-15.4,-22.0,0.1,,,
+oqs-39-top-on-egq39,detailed route,,,,0,0,
+oqs-39-top-on-egq39,first swap stage (stage extraction),-48.8,-189.6,-18.1,,,
+oqs-39-top-on-egq39,second swap stage after the ECO round (stage extraction),-57.9,-327.1,1.0,,,
+oqs-39-top-on-egq39,sign-off (SS setup; FF hold),-57.2,,10.7,,0,

@@ -44,9 +44,35 @@ Release 1.0 is commit bde1304. Its figures come from one run of `make -j2 signof
 
 Main has moved on from release 1.0 in the RTL, the bench and both levels' flows. The table above stays release-02's.
 
+### The ECO round on by default (egq-39, egq-41, oqs-39)
+
+Both levels now end with an ECO round after the threshold-voltage swaps (`EGQ_ECO=1`, `OQS_ECO=1`, c5aec0c): hold repair on the swap stage's extraction (in the partition since d3ec5ac after two slew steps, egq-41 below), a route of the touched nets with every other wire kept, and swaps again. Earlier rounds left spacing violations beside the clock's wide wires that the detailed router did not count (egq-38, oqs-37). The cause: the detailed router, started on a routed database, reads a kept wire of a non-default rule at the layer's own width, so it routed new wires 24 nm beside 0.12 um clock wires where the technology asks 72 nm, and it wrote those nets back without the taper flags of their pin segments. The round now destroys the rule nets' wires with the touched nets' and routes them again from their guides (`eco_rule_nets` in `flow/common/eco.tcl`). egq-39 ran the round on egq-36's build and the partition's whole sign-off on it, and `make egq-final egq-abstract` at c5aec0c in another build folder gave the same DEF, netlist, LEF and Liberty. oqs-39 built the top on egq-39's views from the floorplan on, with the flow of c5aec0c, and ran the top's whole sign-off.
+
+| target | limit | measured |
+|---|---|---|
+| `egq` sign-off | SIGNOFF PASS | `SIGNOFF FAIL egq`: 25 checks pass, routing, DRC and LVS among them; open on electrical (slew); slack failed only on its pending row, which is removed; `record` fails because `runs/signoff.csv` holds release-02's figures (egq-39). With d3ec5ac's round: 26 pass, open on electrical, `record` failing (egq-41) |
+| setup and hold, `egq` | met at every corner | met: setup +20.2 ps at SS, hold +11.0 ps at FF and +23.0 ps at TT (egq-39; egq-36 hold -16.3 ps at FF on 153 endpoints) |
+| maximum transition, `egq` | 80 ps data | 1,859 pins over at SS (808 at TT, 580 at FF), worst 330.1 ps at `wire39186/A` (egq-39); 634 at SS (493, 461), worst 270.0 ps, with d3ec5ac's round (egq-41) |
+| partition tree at SS | 250 ps insertion, 40 ps skew planned | 274.9 ps, 61.7 ps (`make report-clock FLAT_LEVEL=egq`, egq-39) |
+| power at TT, IR drop, `egq` | IR 1.0% | 95.1 mW; 0.80% (5.6 mV) (egq-39) |
+| setup at SS, `oqs` | met | -57.2 ps on 11 of 9,994 endpoints, `ing_tag[0]` into `u_flow2.u_macro/addr_in[0]` (oqs-39) |
+| hold, `oqs` | met at every corner | met (oqs-39; oqs-36 -14.9 ps at FF on 249 endpoints) |
+| maximum transition, `oqs` | 80 ps data | 2,478 pins over at SS, worst 311.3 ps at `_29303_/B2` (oqs-39) |
+| clocks, `oqs` | sign-off's limits | 14 of 16 items pass; clock slew 66.9 ps at TT on `u_admit.occ[40]/CLK`, 10 of 3,814 pins over 60 ps (oqs-39) |
+| flat timing across both levels | setup at SS and hold at FF met | setup -18.2 ps (7 endpoints), hold -4.6 ps (3 endpoints) (`make report-flat-timing`, oqs-39; oqs-36 -1.7 ps and -16.3 ps on 773) |
+| core-clock insertion and skew across levels | at most 600 ps and 100 ps | 744.1 ps and 134.1 ps at SS, the latest at `u_admit.freed_class[5]` (`make report-clock`, oqs-39) |
+| clock-trunk layers | M5-M6 in `egq`, M6-M7 in `oqs`, apart from pin access | `egq` 294 violations, 6,811.5 um of trunk, 305.4 um of pin access (egq-39); `oqs` 126 violations, 484.3 um of 11,176.5 um off M6-M7, 158.0 um of it pin access (oqs-39) |
+| SLVT share | at most 25% at each level | 5.5% in `egq` (egq-39), 6.6% in `oqs` (oqs-39) |
+
+oqs-39's whole sign-off run gives `SIGNOFF FAIL oqs`: 24 checks pass, DRC (578 of the die's 2,886 windows, 55 minutes on eight cores), LVS, routing, IR drop (0.74%, 5.2 mV), equivalence, gate-level simulation, the RTL comparison, crossings, structure, sdc, mutants and the die-area goals among them; slack and electrical are open and the level check open on the partition's pending slew; clocks fail on the clock slew above, for which `signoff/pending` now has a row; `record` fails because `runs/signoff.csv` holds release-02's figures. Its power figure, 45.4 mW, leaves the partitions out: the partition's GDS in that build folder was written again by an identical rebuild (only the GDS header's date differs), so no partition run had judged it and sign-off took the partitions' Liberty power alone. The same build without the top's round read setup -48.2 ps on 9 endpoints, hold -6.9 ps at FF on 4, and the same clock slew, so the clock slew comes with the top's tree on the new views and the round closes hold for 9 ps more setup miss on the same input paths.
+
+The routed partition of egq-39 is `doc/images/egq39_routed.png` (the final stage's picture) and the routed top of oqs-39 `doc/images/oqs39_routed.png` (`make picture-oqs`); the worst paths are in `runs/oqs-39-worst-setup.txt` and `runs/egq-39-worst-setup.txt` (met, +20.2 ps).
+
+Two probes of slew in the partition's round followed. egq-40 made the drivers of nets over the limit larger, which took 1,868 pins to 503 on the extracted parasitics, but `repair_design` after it buffered 1,520 nets for little gain and the incremental global route of 7,066 nets did not end (`repair_design` stays off). egq-41 split the long single-load nets that stay over the limit by a buffer half way and routed the touched nets from a global route of the nets without wires, keeping the rule nets' guides: routing, LVS, slack and clocks pass, and slew falls to 634 pins at SS (worst 270.0 ps). Both steps are the partition's default since d3ec5ac (`flow/egq/settings_eco.tcl`, the round on four threads as egq-41 ran it), and its whole sign-off gives `SIGNOFF FAIL egq` with 26 checks passing, DRC and LVS among them, electrical open on slew alone, and `record` failing on `runs/signoff.csv`'s release-02 figures (power 95.5 mW, IR drop 0.81%, setup +20.7 ps, hold +8.5 ps at FF, cell area 6,512.2 um2 against 6,167.8 recorded). The top has not been built on egq-41's partition: the top's figures above are oqs-39's, on egq-39's, and main's flow now builds the top on egq-41's.
+
 ### Threshold-voltage swaps after routing (egq-36, oqs-36)
 
-Both levels now end their route with a stage of threshold-voltage swaps (2766794, `flow/common/vt_swap.tcl`). The kit's RVT, LVT and SLVT flavours of a cell have the same outline, pins and obstructions, so the stage changes no wire: on the extracted database it makes each cell on a path that misses setup one flavour faster, then each driver of a net over the slew limit, under a hold guard and a 20% SLVT cap, and in the partition it first makes every clock cell SLVT. egq-36 rebuilt the partition from an empty build folder (release-02's netlist and routes, then the swaps) and ran its whole sign-off; oqs-36 built the top on it at d8876f3's top flow and ran sign-off's timing subset (`--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions`) and the project's clock and flat-timing reports. The flow at the README's commit gives these builds: the partition's ECO round that followed (egq-38) is off by default.
+Both levels now end their route with a stage of threshold-voltage swaps (2766794, `flow/common/vt_swap.tcl`). The kit's RVT, LVT and SLVT flavours of a cell have the same outline, pins and obstructions, so the stage changes no wire: on the extracted database it makes each cell on a path that misses setup one flavour faster, then each driver of a net over the slew limit, under a hold guard and a 20% SLVT cap, and in the partition it first makes every clock cell SLVT. egq-36 rebuilt the partition from an empty build folder (release-02's netlist and routes, then the swaps) and ran its whole sign-off; oqs-36 built the top on it at d8876f3's top flow and ran sign-off's timing subset (`--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions`) and the project's clock and flat-timing reports. Main's flow now follows the swaps with the ECO round of the section above, so these builds are no longer main's default.
 
 | target | limit | measured |
 |---|---|---|
@@ -66,7 +92,7 @@ Both levels now end their route with a stage of threshold-voltage swaps (2766794
 
 oqs-36's routed top is drawn in `doc/images/oqs36_routed.png` (`make picture-oqs`), and its worst setup path and egq-36's worst hold path, copied from sign-off's reports, are in `runs/oqs-36-worst-setup.txt` and `runs/egq-36-worst-hold.txt`. egq-36's routed picture (`make egq-final`) is byte for byte `doc/images/egq_routed.png`, since the swaps change no wire.
 
-The swaps are found on the extracted database and made on the routed one in a session of their own (`flow/common/vt_apply.tcl`): an extraction rewrites the order of every net's wire segments, and the GDS stream of a database written after it lost ten short M2 segments, which sign-off's LVS found (egq-36). The same reordering explains why every earlier ECO round with kept wires exploded in its detailed route: on the database as routed, an ECO round's 639 hold buffers routed clean in nine iterations, against over two million violations on the extracted one (egq-37). That round (`EGQ_ECO=1`) meets the partition's hold, but its route left 51 spacing violations beside the clock's wide wires, which sign-off's routing check finds, so it is off by default (egq-38). The top's round, written the same way, meets hold at every corner and leaves setup -15.2 ps on 2 endpoints, and its route left one spacing violation beside the clock spine's wide wire, so it is off by default too (oqs-37). On oqs-36 sign-off's layout and logic subset (`--only size,structure,placement,equiv,gatesim,grid,power,macros,rtl,lvs,routing,ir,crossings,levels`) passes 13 checks, routing and LVS among them (power 425.4 mW at TT, IR drop 0.74% and 0.81%), with the level check open because the partition's run is not PASS. Not run on these builds: the top's DRC, and the project's scan shift, four-state and floorplan checks.
+The swaps are found on the extracted database and made on the routed one in a session of their own (`flow/common/vt_apply.tcl`): an extraction rewrites the order of every net's wire segments, and the GDS stream of a database written after it lost ten short M2 segments, which sign-off's LVS found (egq-36). The same reordering explains why every earlier ECO round with kept wires exploded in its detailed route: on the database as routed, an ECO round's 639 hold buffers routed clean in nine iterations, against over two million violations on the extracted one (egq-37). That round met the partition's hold, but its route left 51 spacing violations beside the clock's wide wires, which sign-off's routing check finds (egq-38). The top's round, written the same way, met hold at every corner and left setup -15.2 ps on 2 endpoints, and its route left one spacing violation beside the clock spine's wide wire (oqs-37). egq-39 found the cause and mended both rounds (above). On oqs-36 sign-off's layout and logic subset (`--only size,structure,placement,equiv,gatesim,grid,power,macros,rtl,lvs,routing,ir,crossings,levels`) passes 13 checks, routing and LVS among them (power 425.4 mW at TT, IR drop 0.74% and 0.81%), with the level check open because the partition's run is not PASS. Not run on these builds: the top's DRC, and the project's scan shift, four-state and floorplan checks.
 
 ### Earlier on main (oqs-33)
 
@@ -134,7 +160,7 @@ It runs the function checks of both levels with mutants and coverage (`signoff r
     make oqs-route        # the top's clock tree, global and detailed route
     make oqs-final        # the top's final database, netlist, SPEF and GDS with the partition's GDS merged
     make egq-vt oqs-vt    # threshold-voltage swaps on the routed level, which the final stages take (EGQ_VT=1, OQS_VT=1 by default)
-    make egq-eco oqs-eco  # hold repair after the swaps, a route of the touched nets with every other wire kept, and swaps again; the final stages take it with EGQ_ECO=1 and OQS_ECO=1 (egq-38, oqs-37)
+    make egq-eco oqs-eco  # hold repair after the swaps, a route of the touched nets and the clock's rule nets with every other wire kept, and swaps again; the final stages take it (EGQ_ECO=1, OQS_ECO=1 by default; egq-39, oqs-39)
     make handoff          # GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode for each level, in build/handoff
     make signoff          # both levels to GDS, the sign-off command and the project's own checks
 
@@ -163,22 +189,23 @@ The project's own checks (`make own-checks`, which `make signoff` runs after bot
 - The top's egress arbiter stands in the south strip, every scan chain starts and ends on a top flop by its port, the wires between the strips cross the partitions on M7, the spine's trunk is routed first on M6-M7, and cells on trunk nets are kept off strap crossings (oqs-21, oqs-22, oqs-23, release-02).
 - A core reset shorter than one `hclk` cycle is a full core reset (bench-02, rtl-04 on main).
 - The partition meets setup at every corner and hold at TT, and the top's setup misses fall to 9 endpoints, with threshold-voltage swaps after routing that change no wire (egq-36, oqs-36).
-- An ECO round that keeps the routed wires converges when the database keeps the router's order of wire segments (egq-37).
+- An ECO round that keeps the routed wires converges when the database keeps the router's order of wire segments (egq-37), and routes clean once the clock's rule nets are routed again with the touched nets (egq-39, oqs-38, oqs-39).
+- The partition meets setup and hold at every corner: its sign-off's slack check passes (egq-39). The top meets hold at every corner (oqs-39).
+- The top's sign-off reached a verdict in one whole run (oqs-39).
 
 
 ## Open
 
 Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, apart from the short core reset, which main has fixed.
 
-- Top setup: -21.9 ps at SS on 9 endpoints, `ing_tag` into the flow-table SRAMs' address (oqs-36; -183.7 ps on 364 in oqs-33, -770.0 ps on 870 in release-02).
-- Top hold: -14.9 ps at FF on 249 endpoints, the broadcast register's paths from the ingress register, after the partitions' faster tree moved their insertion (oqs-36). The top's ECO round meets it but leaves one spacing violation beside the clock spine (oqs-37). Flat timing across both levels reads setup -1.7 ps and hold -16.3 ps (oqs-36).
-- Partition hold: -16.3 ps at FF on 153 scan links (egq-36). The partition's ECO round meets it but leaves 51 spacing violations beside the clock's wide wires (egq-38); why the detailed router of a round with kept wires does not count them is not known.
-- Slew: 1,868 data pins over 80 ps in the partition and 2,518 at the top after the swaps (egq-36, oqs-36), nets whose drivers are already SLVT, most of them across the bank columns; they need repeaters or larger drivers, and slew repair in the ECO round stopped its incremental global route (egq-38).
-- Clock: 738.9 ps of insertion and 130.3 ps of skew across the levels at SS against 600 ps and 100 ps (oqs-36; 803.7 ps and 146.5 ps in release-02). The partition's tree takes 282.4 ps with its clock cells SLVT (egq-36) against the plan's 250 ps, and the spine's share is over its 330 ps (oqs-21, egq-28).
-- Clock-trunk layers: 292 violations in the partition, 180 of them (360 of 565 um) on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30); 95 at the top, 281.3 um beyond pin access (oqs-36).
+- Top setup: -57.2 ps at SS on 11 endpoints, `ing_tag` into the flow-table SRAMs' address, paths that carry eight hold buffers while their hold slack at FF is +52.6 ps (oqs-39; -21.9 ps on 9 in oqs-36 on egq-36's views, -183.7 ps on 364 in oqs-33, -770.0 ps on 870 in release-02). Taking back hold buffers where setup fails and hold has room is the next step.
+- Top clock slew: 66.9 ps at TT on `u_admit.occ[40]/CLK`, 10 of 3,814 clock pins over 60 ps, with the top's tree built on egq-39's views (oqs-39); oqs-36 passed every clock item.
+- Flat timing across both levels: setup -18.2 ps at SS (7 endpoints) and hold -4.6 ps at FF (3 endpoints) (oqs-39 on egq-39).
+- Slew: 1,859 data pins over 80 ps in the partition (egq-39) and 2,478 at the top (oqs-39), nets routed round the SRAM columns. In the partition, the ECO round's optional steps (larger drivers, a buffer half way on long single-load nets) take them to 634 with routing, LVS, slack and clocks passing (egq-41); they are the default since d3ec5ac, and the top has not been built on that partition. The 634 pins left were not analysed.
+- Clock: 744.1 ps of insertion and 134.1 ps of skew across the levels at SS against 600 ps and 100 ps (oqs-39; 738.9 ps and 130.3 ps in oqs-36, 803.7 ps and 146.5 ps in release-02). The partition's tree takes 274.9 ps with its clock cells SLVT (egq-39) against the plan's 250 ps, and the spine's share is over its 330 ps (oqs-21, egq-28).
+- Clock-trunk layers: 294 violations in the partition, most on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30, egq-39); 126 at the top, 326.3 um beyond pin access (oqs-39; 95 and 281.3 um in oqs-36).
 - The top's outline is 4.28:1 against about 5:1 (design review R23).
 - The partition's views carry only the latest clock-to-output, so hold through the partitions' outputs reads up to 30 ps optimistic at the top (`make check-views`); flat timing covers it.
 - Release 1.0's RTL fails `test=core_reset` with core resets shorter than one `hclk` cycle (bench-02); main fixes it (rtl-04).
-- The top's sign-off has not reached a verdict in one whole run: the release run was stopped in its DRC. On main, oqs-33's routed top passes DRC (578 windows, 64 minutes on four cores) and 13 layout and logic checks in separate subsets; its level check stays open while the partition's own run is OPEN. oqs-36's top, the one that main's flow builds now, has been through sign-off's timing subset and its layout and logic subset, not through DRC.
-- The top's clock slew is 259.4 ps at TT on the clock pin of one scan lockup latch, against 60 ps, in release 1.0. On main the tree stage moves every lockup latch next to a leaf buffer (04e3bbf), and oqs-31 to oqs-33 pass every clock item of sign-off.
-- Earlier repair rounds on the routed levels exploded in their detailed route once untouched nets kept their wires (egq-21, oqs-28) or lost their gains in a full route (egq-23, oqs-35); both rounds now keep the router's wire order and route only the touched nets (egq-37), and stay off for the spacing violations above.
+- The top's level check stays open while the partition's own run is not PASS (oqs-39). Not run on oqs-39's top or egq-39's partition: the project's scan shift, four-state and floorplan checks.
+- Release 1.0's top has a clock slew of 259.4 ps at TT on the clock pin of one scan lockup latch; on main the tree stage moves every lockup latch next to a leaf buffer (04e3bbf).
