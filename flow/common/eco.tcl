@@ -156,6 +156,32 @@ proc eco_slew_violators {} {
   return $pins
 }
 
+# Signal nets that hold a pin over the slew limit, as a dict name -> net, in
+# the order of the report.
+proc eco_slew_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach violator [eco_slew_violators] {
+    set iterm [$block findITerm [lindex $violator 0]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
+# Placement estimates for the nets that repair changes, and the given SPEF
+# for every other net at each corner. A swap or an insertion of cells leaves
+# the parasitics' state inconsistent for repair (EST-0104) until this runs
+# again.
+proc eco_read_parasitics {spef} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 # The next drive of a buffer or an inverter, in the same threshold voltage,
 # `steps` sizes up the family's ladder, or "" at its top.
 proc eco_bigger_cell {master steps} {
@@ -190,20 +216,15 @@ proc eco_bigger_cell {master steps} {
 # buffer or an inverter of drive 2 to 6 for a driver, and one of drive 12
 # took the count from 1,868 pins to 513 on the extracted parasitics. The
 # net's own parasitics stay those read from the SPEF, since its wire is
-# kept; the new cell's pin may move, which the ECO's route mends. A swap of
-# cells leaves the parasitics' state inconsistent for repair (EST-0104), so
-# the placement estimates are set up and `spef` is read again after it.
+# kept; the new cell's pin may move, which the ECO's route mends. `spef` is
+# read again after the swaps (eco_read_parasitics).
 proc eco_upsize_slew_drivers {steps rounds spef} {
   set block [ord::get_db_block]
   set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set before [sta::max_slew_violation_count]
     set drivers {}
-    foreach violator [eco_slew_violators] {
-      set iterm [$block findITerm [lindex $violator 0]]
-      if {$iterm eq "NULL"} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict for {name net} [eco_slew_nets] {
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
           dict set drivers [[$driver getInst] getName] 1
@@ -224,10 +245,7 @@ proc eco_upsize_slew_drivers {steps rounds spef} {
     incr resized $changed
     if {!$changed || $after >= $before} break
   }
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  eco_read_parasitics $spef
   utl::info FLW 954 "eco: $resized drivers made larger, pins over the slew limit now [sta::max_slew_violation_count]"
   return $resized
 }
@@ -243,15 +261,8 @@ proc eco_split_long_nets {cell spef} {
   set block [ord::get_db_block]
   set split 0
   set before [sta::max_slew_violation_count]
-  set nets {}
-  foreach violator [eco_slew_violators] {
-    set iterm [$block findITerm [lindex $violator 0]]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-    dict set nets [$net getName] $net
-  }
-  dict for {name net} $nets {
+  dict for {name net} [eco_slew_nets] {
+    if {[llength [$net getBTerms]]} continue
     set iterms [$net getITerms]
     if {[llength $iterms] != 2} continue
     set driver ""
@@ -273,10 +284,7 @@ proc eco_split_long_nets {cell spef} {
     insert_buffer -net $name -buffer_cell $cell -location [list $x $y] \
       -buffer_name eco_split_$split -net_name eco_split_net_$split
   }
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  eco_read_parasitics $spef
   utl::info FLW 955 "eco: $split long nets split by a buffer, pins over the slew limit $before, now [sta::max_slew_violation_count] with the new halves estimated"
   return $split
 }

@@ -29,10 +29,7 @@ remove_fillers
 # (egq-37); earlier rounds that extracted first (egq-21, egq-31, oqs-28) met
 # the same.
 set_wire_rc -clock {*}$oqs_clock_wire_rc
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/$source.spef
-}
+eco_read_parasitics $results/$source.spef
 
 # constraints
 # With the tree built, the port budgets count from the registers' mean clock
