@@ -272,28 +272,41 @@ specification already gave the right outcome, and only its wording was made exac
        waits for its round-robin turn, up to 15 grants (23 cycles) against the
        12-cycle limit.
      - serious
-     - Express grant. A port whose unicast cell finds nothing else pending is
-       granted ahead of every other port until its next grant, and among express
-       ports the one that became express first goes first. Round robin among
-       them let later express cells pass a waiting one (23 cycles behind 14), and
-       the age order closes that case. The bound of 12 then holds, because only
-       the express cells already waiting (at most two) and the port's own spacing
-       go ahead. With 15 ports backlogged the cell takes 8 to 10 cycles. A later
-       cell of another class for the same port could still be sent on the
-       express grant by DWRR, which left the express cell to a plain grant (26
-       cycles in the model). The grant that follows a cell admitted into a port
+     - Express grant. A port that a unicast cell or a multicast copy finds
+       ready (credit, no ``gr_hold``, ``CTRL.EGR_EN``) with nothing else pending
+       is granted ahead of every other port until its next grant, and among
+       express ports the one that became express first goes first, copies of
+       one cell in port order. Round robin among them let later express cells
+       pass a waiting one (23 cycles behind 14), and the age order closes that
+       case. A port that is not ready stops being express, so ports held by
+       credit do not gather ahead of a later express cell (18 cycles when they
+       did), and multicast copies no longer wait for round robin behind
+       backlogged ports (22 cycles when they did). The bound of 12 then holds
+       for a unicast cell while only the express cells already waiting (at most
+       two) and the port's own spacing go ahead, and for the first five copies
+       of a multicast cell admitted with no port express; the *k*-th copy meets
+       8 + max(2, *k* - 1). With 15 ports backlogged the cell takes 8 to 10
+       cycles. A later cell of another class for the same port could still be
+       sent on the express grant by DWRR, which left the express cell to a
+       plain grant (26 cycles in the model). The grant that follows a cell admitted into a port
        with nothing else pending now sends that cell (lead grant), and an
        express cell is always one. The partition finds lead cells from its own
        copy of the pending counts, so no port changes.
      - ``test=latency`` (``FIGURE express_latency_cycles``, with four express
        pairs followed by a cell of the next class, and a lead cell two classes
        past the pointer with a later cell of the class between, express and as
-       a multicast copy), the lead-cell check of every run's DWRR replay, the
+       a multicast copy; ``FIGURE empty_queue_latency_cycles`` over every copy
+       of every probe cell into an empty queue, with multicast probes into a
+       backlog, a multicast cell after ``CTRL.EGR_EN`` returns with 14 ports
+       backlogged, and probes after twelve ports held by credit get their
+       credits back together), the lead-cell check of every run's DWRR replay, the
        lead-grant and express-latency checks of every run, case ``latency``
        (age-order group), express and lead tests and random search of the model
      - passes, bench of commit a6699b7 (``express_latency_cycles`` 10, the
        class case included), case ``latency`` and model tests; the checks of
-       every run pass on the same RTL (bench-01)
+       every run pass on the same RTL (bench-01). With copies and ports that
+       are not ready handled as above: ``empty_queue_latency_cycles`` 12 and
+       ``express_latency_cycles`` 10 (rtl-07)
 
 Review of the changed floorplan, clock and power plan
 -----------------------------------------------------

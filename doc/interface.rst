@@ -64,7 +64,8 @@ Top-level ports
    * - ``hclk``
      - in
      -
-     - fabric clock, 400 MHz, asynchronous to ``core_clk``
+     - fabric clock, at most 400 MHz, asynchronous to ``core_clk`` and at any ratio
+       to it
    * - ``hresetn``
      - in
      - ``hclk``
@@ -272,7 +273,8 @@ packet, and a continuation cell with no open packet is dropped and counted in
 The counts used are those at the start of the cycle. An admission and a free
 report of one partition in one cycle both take effect. Each admitted cell takes one
 buffer entry in every partition in its bitmap, however many of that partition's
-ports it goes to. ``ing_xoff[c]`` is registered, and is high while ``occ[p][c]`` is
+ports it goes to. ``ing_xoff[c]`` is registered from the counts at the start of
+each cycle, so it follows them by one cycle. It is high while ``occ[p][c]`` is
 ``THRESH[c].PAUSE`` or more for some *p* (always, where ``PAUSE`` is 0). Bits at or
 above ``NUM_CLASSES`` are 0.
 
@@ -336,46 +338,65 @@ A cell admitted at E1 counts as pending from E1. Port *q* is eligible in a cycle
 - ``CTRL.EGR_EN`` is 1, and
 - *q* was not granted in either of the two previous cycles.
 
-A port becomes express at E1 when the cell admitted at E1 has that port as the
-only port of its final bitmap, and the port has no other cell pending (its pending
-count without this cell, less a grant to it at E1, is zero). It stays express
-until it is granted. A multicast cell never makes a port express, and a grant at E1 to a port that
-becomes express at E1 does not end its express state. Its age as an express port
-then counts from E1.
+Port *q* is ready in a cycle when it meets the second, third and fourth of these
+conditions (credit, a low ``gr_hold`` bit and ``CTRL.EGR_EN``). A port becomes
+express at E1 when the cell admitted at E1 has that port in its final bitmap,
+unicast cell and multicast copy alike, the port has no other cell pending (its
+pending count without this cell, less a grant to it at E1, is zero), and the port
+is ready in the cycle that begins at E1. It stays express until its grant while it
+stays ready. In any cycle in which it is not ready it stops being express, and its
+cell then waits as that of a plain port, so a port held by credit, ``gr_hold`` or
+``CTRL.EGR_EN`` keeps no place ahead of ports that become express later. A grant at
+E1 to a port that becomes express at E1 does not end its express state. Its age as
+an express port counts from E1, and of ports that become express at the same edge
+the lower-numbered one is the older.
 
 In every cycle in which a port is eligible exactly one port is granted. If an
 express port is eligible, the grant goes to the eligible express port that became
-express first. At most one port becomes express at an edge, so two express ports
-never have the same age. If no express port is eligible, the grant goes to the
-first eligible port after the last granted port, in increasing order with
-wrap-around (port 0 first after reset). Every grant moves the last granted port,
-express grants included.
+express first. If no express port is eligible, the grant goes to the first
+eligible port after the last granted port, in increasing order with wrap-around
+(port 0 first after reset). Every grant moves the last granted port, express
+grants included.
 
 A grant registered at E2 puts its cell on the egress bus at E7, so a cell accepted
 at E0 into an empty queue of an idle core is sampled by the MAC at E8: a latency
 of 8 cycles. Every cell granted ahead of it while it is eligible adds one cycle,
 and so does a cell of its own port granted in the two cycles before its own could
-be (the three-cycle spacing). The copies of a multicast cell leave one per cycle.
+be (the three-cycle spacing).
 
-An express cell is granted ahead of every port that is not express, however many
+An express port is granted ahead of every port that is not express, however many
 are backlogged, and ahead of every port that became express after it. An express
 cell is always its port's lead cell (`Queues and scheduling`_), so the express
 grant sends it, even when the decision already sees a later cell of another class
-for the port. When its port is eligible at every edge from E2 to its grant, apart
-from the spacing, only the express ports already waiting when it makes its port
-express and its own port's spacing can delay it. Its latency is then at most
-8 cycles, plus the spacing (0 to 2 cycles), plus one cycle for each of those
-waiting express ports.
+for the port.
 
-At most two express ports are waiting when a port becomes express, and the
-latency of an express cell is at most 12 cycles, when at every edge since the
-last edge at which no port was express every express port has had credit and a
-low ``gr_hold`` bit and ``CTRL.EGR_EN`` has been 1. Without these conditions
-express ports can pile up, and a later express cell waits for all of them (in the
-model's test, twelve express ports whose credits return together delay an express
-cell that arrives one cycle later to 18 cycles). With the other 15 ports
-backlogged and no other express cell an express cell takes 8 to 10 cycles. While
-express cells arrive in every cycle, ports that are not express get no grant.
+The latency rule covers a cell into an empty queue, which is a unicast cell or
+multicast copy admitted for a port that has no other cell pending and is ready,
+and whose port stays ready until its grant. Such a cell is sampled by the MAC at
+most 8 + *s* + *a* cycles after E0. Here *s* (0 to 2) is the spacing of its own
+port, and *a* counts the older express ports granted ahead of it: those waiting
+when it made its port express, and the lower-numbered copies of its own cell. The
+two terms overlap, because an older port granted while the cell waits out its
+spacing does not delay it.
+
+A unicast cell into an empty queue is sampled within 12 cycles when every cell
+admitted since the last edge at which no port was express has made at most one
+port express. At most two express ports are then waiting, so *a* is at most 2.
+For a multicast cell admitted at an edge at which no port was express, its *k*-th
+express copy in port order is sampled within 8 + max(2, *k* - 1) cycles, so the
+first five copies are sampled within 12 cycles, the sixth within 13 and the
+sixteenth within 23.
+
+Outside these cases, while express copies of an earlier multicast cell still wait,
+an express cell can wait behind up to 15 older express ports. No arbiter that
+sends one cell per cycle avoids this. A cell for all 16 ports needs 16 egress
+cycles, its *k*-th copy meets 8 + max(2, *k* - 1) only when the copies are granted
+in consecutive cycles, and a unicast cell admitted for a port that has just been
+served then waits for the copies not yet granted.
+
+With the other 15 ports backlogged and no other express cell an express cell
+takes 8 to 10 cycles. While express cells arrive in every cycle, ports that are
+not express get no grant.
 
 Packets must not exceed the longest packet of `Parameters`_. The egress MAC's room
 for port *q* must then be at least 17 x ``NUM_CLASSES`` x 23 + 1 cells (1,565 at
@@ -391,7 +412,7 @@ first grant that the returned credit allows is registered one edge later. A gran
 and a pulse at one edge leave the count unchanged. A pulse is ignored when the count
 is 0 at the start of its cycle, even if a grant at the same edge raises it. Lowering ``CREDIT[q].LIMIT`` below the outstanding count stops grants to
 *q* until enough credits return. ``egr_valid`` is high for one cycle per cell, and
-``egr_data`` and ``egr_tag`` are 0 when it is low.
+``egr_port``, ``egr_data`` and ``egr_tag`` are 0 when it is low.
 
 Registers
 ---------
@@ -511,8 +532,13 @@ fall, and from then until ``ing_ready`` rises again ``ing_ready``, ``ing_xoff`` 
 yet sent are lost, and are not counted. ``egr_valid`` may still be high in the first
 4 cycles after the fall. After the release the core clears all 1,024 flow-table
 entries (256 cycles) and raises the core-ready level. ``ing_ready`` rises once
-the level has reached the ``hclk`` logic (about 16 more cycles), so that a
-core-side access made when the first cell is accepted is answered OKAY.
+the level has reached the ``hclk`` logic and been seen back in the core, so that a
+core-side access made when the first cell is accepted is answered OKAY. It rises
+more than 263 ``core_clk`` cycles plus three ``hclk`` cycles, and at most 265
+``core_clk`` cycles plus four ``hclk`` cycles, after the release of ``core_rst_n``.
+The reset synchronizer, the level's ``hclk`` synchronizer and the ``core_clk``
+synchronizer on its way back can each add one cycle of their clock when their
+first stage resolves late.
 
 The core-ready level is cleared at once by ``core_rst_n``, and passes two further
 ``hclk`` stages, which ``core_rst_n`` does not clear, before any ``hclk`` logic
@@ -528,8 +554,11 @@ reset.
 ``hresetn`` resets the ``hclk`` domain alone: the AHB-Lite slave returns to idle
 with ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = OKAY, and traffic goes on. A
 core-side transfer that was waiting is abandoned on the bus. It may still take
-effect in the core, but only with the address and data of that transfer. The first
-transfer after ``hresetn`` rises, in the first ``hclk`` cycle, is taken.
+effect in the core, but only with the address and data of that transfer, and
+before any later transfer takes effect. The first transfer after ``hresetn``
+rises, in the first ``hclk`` cycle, is taken. ``hresetn`` does not clear the
+core-ready level, so ``STATUS.CORE_READY`` and core-side accesses are unaffected
+by it.
 
 No port accepts a transfer while the logic behind it is in reset. The held address,
 write data and read data of the crossing have no reset and load only at their own
@@ -544,8 +573,12 @@ Where requests meet
    * - requests
      - outcome
    * - an enqueue write and a dequeue read on one link RAM in one cycle
-     - the read goes first; the write waits in the port's pending-link FIFO, and a
-       read whose address is in the FIFO takes the newest matching entry
+     - an enqueue writes a link unless its class queue is empty at the start of
+       the cycle (a cell that the same cycle's decision takes still counts). The
+       read goes first. The write enters the port's pending-link FIFO when it meets
+       a link read or the FIFO holds an entry, and the FIFO drains one entry in
+       every cycle without a link read. A read whose address is in the FIFO takes
+       the newest matching entry.
    * - a decision that takes the only cell of a port's class queue, and the next
        cell of that class entering the queue at the same edge
      - the entering cell becomes the head of the queue. Two unicast cells of one
@@ -570,6 +603,9 @@ Where requests meet
      - an eligible express port is granted first
    * - two eligible express ports in one cycle
      - the one that became express first is granted
+   * - two ports that become express at the same edge
+     - the lower-numbered one is the older, and is granted first while both are
+       eligible
    * - a lead cell and a later cell of another class for one port, both visible
        to the decision of the lead grant
      - the lead cell is sent
@@ -615,7 +651,10 @@ The partition is hardened once and placed four times. All of its ports are on
      - grant for local port ``gr_port``
    * - ``gr_hold[3:0]``
      - out
-     - registered: bit *q* high while port *q*'s pending-link FIFO holds 12 or more writes
+     - registered with the FIFO's count: bit *q* is high in exactly the cycles in
+       which port *q*'s pending-link FIFO holds 12 or more entries. A link write
+       enters the FIFO when it meets a link read or the FIFO holds an entry
+       (`Where requests meet`_)
    * - ``dq_valid``, ``dq_port[1:0]``, ``dq_data[511:0]``, ``dq_tag[15:0]``
      - out
      - registered dequeued cell; port, data and tag are 0 when ``dq_valid`` is low

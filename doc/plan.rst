@@ -101,11 +101,14 @@ spacing then moves the grant to E3. The count assumes that the port has credit.
 With plain round robin the 12-cycle limit holds only while at most four cells
 are granted ahead, and a unicast cell that meets a backlog on the other 15 ports
 waits for up to 15 grants (23 cycles). The arbiter therefore grants express ports
-first. A port is express from the admission of a unicast cell that finds nothing
-else pending for it until its next grant. Among eligible express ports the one
-that became express first is granted, and the round robin over all eligible ports
-applies only when no express port is eligible. Multicast copies are never express,
-so the last copy of a cell sent to all 16 ports can still wait for 15 grants.
+first. A port becomes express when a unicast cell or a multicast copy is admitted
+for it while it has nothing else pending and is ready (credit, no ``gr_hold`` and
+``CTRL.EGR_EN``), and stays express until its next grant. Among eligible express
+ports the one that became express first is granted, and the round robin over all
+eligible ports applies only when no express port is eligible. A port that is not
+ready in some cycle stops being express, and its cell waits for a plain grant.
+Ports held by credit, ``gr_hold`` or ``CTRL.EGR_EN`` therefore never gather ahead
+of later express cells and then release together.
 
 Round robin among the express ports would not bound the latency. An express cell
 accepted later, for a port between the last granted port and a waiting one, would
@@ -113,28 +116,46 @@ be granted first, and a run of unicast cells, one per cycle to successive idle
 ports, could pass a waiting express cell 14 times (23 cycles on an otherwise idle
 core). In age order no later express cell can pass a waiting one. The arbiter keeps
 the order in an age matrix with one bit for each pair of ports, set when a port
-becomes express. At most one cell is admitted per cycle, so at most one port
-becomes express at an edge and the order has no ties.
+becomes express. The copies of a multicast cell make their ports express at the
+same edge, and the lower-numbered port is taken as the older.
 
-The express cells ahead of a new one are bounded as follows. At each edge only the
-ports granted at the two edges before it are held by the spacing rule, so whenever
-three or more ports are express, one of them is eligible (given credit, no
-``gr_hold`` and ``CTRL.EGR_EN``) and is granted. At most two express ports are
-therefore waiting when a cell makes its port express, and only they can be granted
-ahead of it. The cell is eligible at E2, or at E3 or E4 when its own port was
-granted at E0 or E1, and its latency is
+The express cells ahead of a new one are bounded as follows. An express port that
+is not ready drops out, and at each edge only the ports granted at the two edges
+before it are held by the spacing rule, so whenever three or more ports are
+express, one of them is eligible and is granted. When every cell admitted since
+the last edge at which no port was express has made at most one port express, at
+most one port joins at each edge, so no more than three are ever express. At most
+two are then waiting when a unicast cell makes its port express, and only they can
+be granted ahead of it. The cell is eligible at E2, or at E3 or E4 when its own port
+was granted at E0 or E1, and its latency is
 
    8 + (spacing of its own port, 0 to 2) + (older express cells granted ahead, 0 to 2)
 
 which is at most 12. The two terms overlap, because an older cell granted while
 the new one waits out its spacing does not delay it. The model's random search
-(200 runs of 120 cycles in one class, over 2,000 express cells) finds none above
-10 cycles, and finds cases above 12 when the express ports share the round robin.
+in one class (200 runs of 120 cycles) finds no unicast express cell above 10
+cycles, neither in unicast traffic (12,420 cells) nor, in traffic with multicast
+cells, among the 7,989 unicast cells that meet the condition. With the express
+ports sharing the round robin it finds such cells at up to 21 cycles.
 With the other 15 ports backlogged no other port is express, and the latency is 8
 to 10 cycles. The latency run measures it so and prints
 ``FIGURE express_latency_cycles``. Express grants take priority over every
 backlogged port, so those ports wait as long as express cells arrive in every
 cycle, which the ingress rate of one cell per cycle allows.
+
+A multicast cell admitted at an edge at which no port is express makes its copies
+the oldest express ports, in port order. A copy once granted is no longer
+express, so only the ports granted at E0 and E1, before the admission, can be held
+by the spacing, and only for the grants registered at E2 and E3. While three or
+more copies wait, at most two of them are held, so no grant is lost, and a younger
+copy is granted first only while every older one is held. The *k*-th copy in port
+order is then granted by E\ *k*\ +1 or E4, whichever is later, and is sampled
+within 8 + max(2, *k* - 1) cycles. A cell for all 16 ports needs 16 egress cycles
+under any arbiter that sends one cell per cycle, so from its sixth copy on, and
+for express cells admitted while its copies wait, 12 cycles cannot be met. In the
+model's random search in one class, 2,928 of 4,345 express copies belong to cells
+admitted with no port express, none of them over its bound, and unicast cells
+admitted while copies of an earlier cell wait take up to 20 cycles.
 
 The bound counts grants, while the port's scheduler chooses the cell that a grant
 sends. A grant registered at E3 or E4 is decided at E5 or E6 and can see a cell of
@@ -150,11 +171,14 @@ lead cell's class with the grant, and the scheduler then offers only that class.
 This costs 61 flip-flops in each partition at ``NUM_CLASSES`` = 4 (four 9-bit
 counts, four flags, four class selects and the flag and class kept with the
 grant) and no port, where a class carried with each grant would have added
-four wires to every partition's grant path in the south strip. Multicast copies
-follow the same rule, which changes only which class their port's next grant
-sends. The model's test of that case gives 10 cycles. Its random search in four
-classes (200 runs of 120 cycles, 8,131 express cells) finds none above 10 cycles
-with lead grants and up to 57 cycles without them.
+four wires to every partition's grant path in the south strip. A multicast copy
+is its port's lead cell by the same rule, also where its port is held by credit
+and the copy is not express, and the model's test of that case sends it ahead of
+the later cell of another class. The model's random search in four classes
+(200 runs of 120 cycles) finds no unicast cell that meets the condition above 10
+cycles (7,596 cells with multicast traffic, 12,655 in unicast traffic) and no
+express copy over its bound with lead grants. Without them unicast cells take up
+to 49 cycles, and copies up to 126 cycles beyond their bound.
 
 Credits and MAC room
 ~~~~~~~~~~~~~~~~~~~~
@@ -378,20 +402,23 @@ Pending-link FIFO
 ~~~~~~~~~~~~~~~~~
 
 Each link RAM does one access per cycle and a read has priority, because a read
-serves a grant that is already on its way to the egress bus. An enqueue write that
-meets a read waits in the port's pending-link FIFO, later enqueues of that port
-queue behind it, and the FIFO drains in every cycle in which the RAM is not read.
-Every link read compares its address with the FIFO entries and takes the newest
-match.
+serves a grant that is already on its way to the egress bus. An enqueue writes a
+link unless its class queue is empty at the start of the cycle, even when the same
+cycle's decision takes the queue's only cell. The write enters the port's
+pending-link FIFO when it meets a read or the FIFO holds an entry, so later
+enqueues of that port queue behind it, and the FIFO drains one entry in every
+cycle in which the RAM is not read. Every link read compares its address with the
+FIFO entries and takes the newest match.
 
 At most one enqueue per port arrives per cycle, so the FIFO can grow only in a
-cycle with a read, by one entry. Suppose the FIFO reaches 12 entries at edge *h*.
-``gr_hold[q]`` is registered at *h* + 1, and the arbiter grants the port no more
-from *h* + 2. The reads still to come are those of grants registered at *h* - 2 to
+cycle with a read, by one entry. ``gr_hold[q]`` is registered with the FIFO's
+count, so it is high exactly while the FIFO holds 12 or more entries. Suppose the
+FIFO reaches 12 entries at edge *h*. ``gr_hold[q]`` rises at *h*, the top's
+register follows at *h* + 1, and the arbiter grants the port no more from
+*h* + 2. The reads still to come are those of grants registered at *h* - 2 to
 *h* + 1, and the three-cycle spacing allows at most two grants in those four
 cycles. The FIFO therefore peaks at 14 entries, and a depth of 16 leaves two
-spare. The peak stays at 14 if the top adds a register on ``gr_hold``, because a
-window of five cycles still holds only two grants.
+spare.
 
 Memories
 --------
@@ -1056,8 +1083,8 @@ timing-driven placer kept the arbiter beside admission, and its grants crossed
 a partition to their pins (oqs-20). The lower half of the strip is left to the
 egress register, its OR chains and the buffers of the egress pins, because the
 placer keeps every other cell out of a region. What crosses instead is
-admission's registered ``port_admitted`` and ``admitted_unicast`` (17 wires)
-into the arbiter's one-cycle grant loop, the credit limits, the scan enable,
+admission's registered ``port_admitted`` (16 wires) into
+the arbiter's one-cycle grant loop, the credit limits, the scan enable,
 scan links and reset wires. The placer puts the 192 credit-limit registers
 beside the arbiter, so the limits reach it locally, and the register block's
 write address and data and its read path cross instead (oqs-22). Both crossings
@@ -1378,9 +1405,17 @@ tested where it stands, inside the top.
        over the steady-state window, gives the activity for power
    * - ``test=latency``
      - cells through an idle core with one to four competing cells and with
-       multicast copies, prints ``FIGURE empty_queue_latency_cycles``, and a
-       unicast cell into an empty queue with the other 15 ports backlogged,
-       which prints ``FIGURE express_latency_cycles``
+       multicast copies; unicast and multicast cells into empty queues while
+       other ports are backlogged; a cell for ports 0 and 5 after
+       ``CTRL.EGR_EN`` returns to 1 with 14 ports backlogged; and cells into
+       empty queues after twelve ports held at a ``CREDIT[q].LIMIT`` of 1 get
+       their credits back at one edge. Every copy admitted for a ready port with
+       nothing else pending must be sampled within 12 cycles, except the sixth
+       and later express copies of one cell, which are held to
+       8 + max(2, *k* - 1) cycles. Prints ``FIGURE empty_queue_latency_cycles``
+       over the copies held to 12 cycles, ``FIGURE late_copy_latency_cycles``
+       over the later copies, and ``FIGURE express_latency_cycles`` for a
+       unicast cell with the other 15 ports backlogged
    * - ``test=incast``
      - sustained incast on one port while a second class starts
    * - ``test=core_reset``

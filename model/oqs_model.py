@@ -289,13 +289,6 @@ class Core:
             self.drop_full += 1
             return
 
-        # a unicast cell for a port with nothing else pending gets the express grant
-        if bin(packet.bitmap).count("1") == 1:
-            port = packet.bitmap.bit_length() - 1
-            waiting = self.pending[port] - (1 if port == granted else 0)
-            if waiting == 0:
-                self.new_express.append(port)
-
         traffic_class = packet.traffic_class
         out_tag = (length - 1) | (start << 6) | (end << 7) | (source << 8) | (traffic_class << 13)
         for partition in range(NUM_PARTITIONS):
@@ -313,9 +306,13 @@ class Core:
                 if queue:
                     self.link_writes.setdefault(edge + 2, set()).add(port)
                 queue.append(Copy(accepted_edge, length, out_tag, word, partition, entry))
-                # a copy for a port with nothing else pending is its lead cell
+                # A copy for a port with nothing else pending is its lead cell, and
+                # makes a ready port express. The counts already hold this edge's
+                # grant and credits, as credit_ok does in the cycle after admission.
                 if self.pending[port] - (1 if port == granted else 0) == 0:
                     self.new_leads[port] = (traffic_class, queue[-1])
+                    if self.ready(port):
+                        self.new_express.append(port)
                 self.pending[port] += 1
 
     def open_by_start_cell(self, source, tag):
@@ -343,12 +340,11 @@ class Core:
 
     # egress arbiter
 
+    def ready(self, port):
+        return self.outstanding[port] < self.credit_limit[port] and self.egress_enabled()
+
     def eligible(self, port, edge):
-        if self.pending[port] == 0:
-            return False
-        if self.outstanding[port] >= self.credit_limit[port]:
-            return False
-        if not self.egress_enabled():
+        if self.pending[port] == 0 or not self.ready(port):
             return False
         last = self.last_grant[port]
         return last is None or last < edge - 2
@@ -446,6 +442,7 @@ class Core:
     # one clock edge
 
     def step(self, edge, offer=None, credit_mask=0):
+        ready = [self.ready(port) for port in range(NUM_PORTS)]
         granted = self.arbitrate(edge)
         self.update_outstanding(granted, credit_mask)
         self.admit(edge, granted)
@@ -457,9 +454,11 @@ class Core:
             self.pending[granted] -= 1
             self.last_grant[granted] = edge
             self.last_granted_port = granted
-            if granted in self.express_order:
-                self.express_order.remove(granted)
             self.decisions[edge + GRANT_TO_DECISION] = (granted, self.lead_class.pop(granted, None))
+
+        # a port that was not ready for this grant leaves the express order and
+        # its cell waits as a plain one
+        self.express_order = [port for port in self.express_order if ready[port] and port != granted]
         self.express_order += self.new_express
         self.new_express = []
         self.lead_class.update(self.new_leads)

@@ -69,16 +69,34 @@ def run_with_packet_mac(limit, packets=4):
 
 
 class ExpressProbe(oqs_model.Core):
+    # Each express copy is kept with the bound that applies to it, or None. A
+    # unicast cell has 12 while every cell since the last edge with no express
+    # port made at most one port express, and the k-th express copy of a
+    # multicast cell has 8 + max(2, k - 1) when no port was express at its edge.
     def __init__(self):
         super().__init__()
-        self.express_words = set()
+        self.express_copies = {}
+        self.waiting = {}
+        self.crowded = False
 
     def admit(self, edge, granted=None):
         word = self.accepted[2] if self.accepted else None
-        before = len(self.new_express)
+        queued = sum(self.pending)
+        waiting = [port for port in self.express_order if port != granted and self.ready(port)]
+        if not waiting:
+            self.crowded = False
+        if word is not None:
+            self.waiting[word] = waiting
         super().admit(edge, granted)
-        if len(self.new_express) > before:
-            self.express_words.add(word)
+        unicast = sum(self.pending) - queued == 1
+        if len(self.new_express) > 1:
+            self.crowded = True
+        for rank, port in enumerate(self.new_express, 1):
+            if unicast:
+                bound = None if self.crowded else 12
+            else:
+                bound = None if waiting else 8 + max(2, rank - 1)
+            self.express_copies[(word, port)] = (unicast, bound)
 
 
 def round_robin_among_express(core, edge):
@@ -98,11 +116,11 @@ class NoLeads(dict):
         pass
 
 
-def search_express_latency(seed, trials, rule=None, cycles=120, classes=1, leads=True):
+def search_express_latency(seed, trials, rule=None, cycles=120, classes=1, leads=True, multicast=True):
     # with one class every grant sends the oldest cell of its port
     rng = random.Random(seed)
-    worst = 0
-    express_cells = 0
+    found = types.SimpleNamespace(unicast_cells=0, unicast_worst=0, unicast_bounded=0, unicast_bounded_worst=0,
+                                  multicast_copies=0, multicast_worst=0, multicast_bounded=0, over_bound=None)
     for _ in range(trials):
         core = ExpressProbe()
         if rule is not None:
@@ -113,12 +131,12 @@ def search_express_latency(seed, trials, rule=None, cycles=120, classes=1, leads
             core.write(oqs_model.ADDR_FLOW + 4 * port, flow_entry(1 << port, 0))
             for traffic_class in range(1, classes):
                 core.write(oqs_model.ADDR_FLOW + 4 * (32 + 4 * port + traffic_class), flow_entry(1 << port, traffic_class))
-        multicast = [rng.randrange(1, 0x10000) for _ in range(4)]
-        for index, dest in enumerate(multicast):
+        destinations = [rng.randrange(1, 0x10000) for _ in range(4)]
+        for index, dest in enumerate(destinations):
             core.write(oqs_model.ADDR_FLOW + 4 * (16 + index), flow_entry(dest, 0))
 
         load = rng.choice([0.3, 0.6, 0.9, 1.0])
-        multicast_share = rng.choice([0, 0, 0.1, 0.3])
+        multicast_share = rng.choice([0, 0, 0.1, 0.3]) if multicast else 0
         busy_ports = rng.sample(range(16), rng.randrange(1, 17))
         offers = {}
         for cycle in range(cycles):
@@ -126,7 +144,7 @@ def search_express_latency(seed, trials, rule=None, cycles=120, classes=1, leads
                 continue
             if rng.random() < multicast_share:
                 index = rng.randrange(4)
-                dest, flow = multicast[index], 16 + index
+                dest, flow = destinations[index], 16 + index
             else:
                 port = rng.choice(busy_ports)
                 traffic_class = rng.randrange(classes)
@@ -138,15 +156,66 @@ def search_express_latency(seed, trials, rule=None, cycles=120, classes=1, leads
         while edge < cycles or core.busy():
             core.step(edge, offers.get(edge))
             edge += 1
-        for cycle, _, _, word in core.sent:
-            if word in core.express_words:
-                worst = max(worst, cycle - word)
-                express_cells += 1
-    return worst, express_cells
+        for cycle, port, _, word in core.sent:
+            if (word, port) not in core.express_copies:
+                continue
+            unicast, bound = core.express_copies[(word, port)]
+            latency = cycle - word
+            if unicast:
+                found.unicast_cells += 1
+                found.unicast_worst = max(found.unicast_worst, latency)
+            else:
+                found.multicast_copies += 1
+                found.multicast_worst = max(found.multicast_worst, latency)
+            if bound is None:
+                continue
+            if unicast:
+                found.unicast_bounded += 1
+                found.unicast_bounded_worst = max(found.unicast_bounded_worst, latency)
+            else:
+                found.multicast_bounded += 1
+            if found.over_bound is None or latency - bound > found.over_bound:
+                found.over_bound = latency - bound
+    return found
 
 
 def cycles_and_ports(sent):
     return [(cycle, port) for cycle, port, _, _ in sent]
+
+
+def run_multicast_after_enable(delay):
+    # ports 1 to 4 and 6 to 15 fill while CTRL.EGR_EN is 0, and a multicast to
+    # ports 0 and 5 follows the enable. the mac returns each credit 3 cycles
+    # after its cell
+    core = oqs_model.Core()
+    for port in range(1, 16):
+        core.write(oqs_model.ADDR_FLOW + 4 * port, flow_entry(1 << port, 0))
+    core.write(oqs_model.ADDR_FLOW + 4 * 49, flow_entry(0x0021, 1))
+    core.write(oqs_model.ADDR_CTRL, 0x1)
+
+    targets = [1, 2, 3, 4] + list(range(6, 16))
+    offers = {}
+    for index in range(640):
+        cycle = oqs_model.FRAME_SLOTS * (index // 16) + index % 16
+        offers[cycle] = (port_tag(targets[index % len(targets)]), index)
+    enable = max(offers) + 5
+    accepted = enable + delay
+    if accepted % oqs_model.FRAME_SLOTS == oqs_model.MANAGEMENT_SLOT:
+        accepted += 1
+    offers[accepted] = (port_tag(49), accepted)
+
+    credits = {}
+    seen = 0
+    for edge in range(accepted + 60):
+        if edge == enable:
+            core.write(oqs_model.ADDR_CTRL, 0x3)
+        while seen < len(core.sent):
+            cycle, port, _, _ = core.sent[seen]
+            credits[cycle + 3] = credits.get(cycle + 3, 0) | (1 << port)
+            seen += 1
+        core.step(edge, offers.get(edge), credits.pop(edge, 0))
+    latency = [(port, cycle - accepted) for cycle, port, _, word in core.sent if word == accepted]
+    return latency, core
 
 
 class Latency(unittest.TestCase):
@@ -231,9 +300,10 @@ class ExpressGrant(unittest.TestCase):
         self.assertEqual(latency[:2], [8, 10])
         self.assertGreater(latency[2], 12)
 
-    def test_multicast_never_makes_a_port_express(self):
-        # with ports 1 to 15 backlogged, a copy for port 0 of a multicast to
-        # ports 0 and 5 waits its round-robin turn, and a unicast does not
+    def test_multicast_copy_makes_its_port_express(self):
+        # with ports 1 to 15 backlogged, the copy for port 0 of a multicast to
+        # ports 0 and 5 is express as a unicast would be, while the copy for
+        # port 5 finds cells pending
         latency = []
         for dest in (0x21, 0x01):
             lines = ["W 1000 %08x" % flow_entry(0xFFFE, 0), "W 1004 %08x" % flow_entry(dest, 1)]
@@ -241,7 +311,18 @@ class ExpressGrant(unittest.TestCase):
             lines += ["I 61 %08x 0000003d" % port_tag(1), "R 61"]
             sent, _ = simulate(lines)
             latency += [cycle - word for cycle, port, _, word in sent if port == 0]
-        self.assertEqual(latency, [22, 8])
+        self.assertEqual(latency, [8, 8])
+
+    def test_multicast_after_egress_enable_passes_the_backlog(self):
+        # both copies are express and granted at E2 and E3 whatever the round
+        # robin position. with copies that are never express, the first would
+        # take up to 17 cycles and the second up to 22
+        found = {}
+        for delay in range(3, 21):
+            found[delay], core = run_multicast_after_enable(delay)
+            self.assertEqual(core.read(oqs_model.ADDR_DROP_FULL), 0)
+        self.assertLessEqual(max(cycles for latency in found.values() for _, cycles in latency), 12)
+        self.assertEqual(found, {delay: [(0, 8), (5, 9)] for delay in range(3, 21)})
 
     def test_later_express_cells_wait_behind_an_older_one(self):
         # the second cell for port 15 waits out its spacing while a new express
@@ -260,41 +341,125 @@ class ExpressGrant(unittest.TestCase):
         self.assertEqual([cycle - word for cycle, _, _, word in sent], [8] + [9] * 15)
         self.assertEqual([port for _, port, _, _ in sent[2:]], list(range(1, 15)))
 
-    def test_express_ports_held_back_by_credits_delay_a_later_one(self):
-        # ports 0 to 11 may have one cell outstanding and get no credit for their
-        # first cells, so their second cells make them express and wait. credits
-        # flow in every cycle from 36 on, and the cell of 37 for port 15 then
-        # finds all twelve still express and older: 18 cycles, although every
-        # port has credit from its admission on. the bound of 12 needs the
-        # conditions since the last edge at which no port was express
-        lines = ["W %04x %08x" % (0x1000 + 4 * port, flow_entry(1 << port, 0)) for port in range(16)]
-        lines += ["W %04x 00000001" % (0x0180 + 4 * port) for port in range(12)]
-        lines += ["I %d %08x %08x" % (port, port_tag(port), port) for port in range(12)]
-        lines += ["I %d %08x %08x" % (18 + port, port_tag(port), 18 + port) for port in range(12)]
-        lines += ["C %d 0fff" % cycle for cycle in range(36, 70)]
-        lines += ["I 37 %08x 00000025" % port_tag(15), "R 70"]
+    def test_ports_waiting_for_credit_leave_the_express_order(self):
+        # ports 1 to 12 may have one cell outstanding and the mac holds the
+        # credits of their first cells, so their second cells wait as plain
+        # cells. the credits return together at 40, and a cell for port 15 one
+        # or two cycles later is express and granted ahead of all twelve (17 or
+        # 18 cycles if they kept their places in the age order)
+        found = {}
+        for accepted in (41, 42):
+            lines = ["W %04x %08x" % (0x1000 + 4 * port, flow_entry(1 << port, 0)) for port in range(16)]
+            lines += ["W %04x 00000001" % (0x0180 + 4 * port) for port in range(1, 13)]
+            lines += ["I %d %08x %08x" % (port, port_tag(port), port) for port in range(1, 13)]
+            lines += ["I %d %08x %08x" % (18 + port, port_tag(port), 18 + port) for port in range(1, 13)]
+            lines += ["C 40 1ffe", "I %d %08x %08x" % (accepted, port_tag(15), accepted), "R 60"]
+            sent, _ = simulate(lines)
+            found[accepted] = [cycle - word for cycle, port, _, word in sent if port == 15]
+            self.assertEqual(sorted(port for _, port, _, word in sent if 18 < word < 40), list(range(1, 13)))
+        self.assertEqual(found, {41: [8], 42: [8]})
+
+    def test_ports_held_by_egress_enable_leave_the_express_order(self):
+        # ports 1 and 0 are express and held by their spacing when CTRL.EGR_EN
+        # falls at 6. they wait as plain ports from then on, so the cell for
+        # port 3 admitted at 10, when EGR_EN is back, is granted first (9
+        # cycles, behind port 1, if they kept their places)
+        core = oqs_model.Core()
+        for port in range(4):
+            core.write(oqs_model.ADDR_FLOW + 4 * port, flow_entry(1 << port, 0))
+        offers = {cycle: (port_tag(flow), cycle) for cycle, flow in enumerate((0, 0, 1, 1, 0))}
+        offers[9] = (port_tag(3), 9)
+        for edge in range(40):
+            if edge == 6:
+                core.write(oqs_model.ADDR_CTRL, 0x1)
+                self.assertEqual(core.express_order, [1, 0])
+            if edge == 10:
+                core.write(oqs_model.ADDR_CTRL, 0x3)
+                self.assertEqual(core.express_order, [])
+            core.step(edge, offers.get(edge))
+        self.assertEqual([(port, cycle - word) for cycle, port, _, word in core.sent if word > 2],
+                         [(1, 13), (3, 8), (0, 14)])
+
+    def test_credit_at_the_admission_edge_makes_the_port_ready(self):
+        # port 6 may have one cell outstanding. the credit of the cell of 49
+        # changes the count at 60, the edge at which the cell of 59 is admitted,
+        # so port 6 is ready there and the cell is express (13 cycles behind the
+        # backlog if readiness were taken before that edge)
+        lines = ["W 1000 %08x" % flow_entry(0xFFBE, 0), "W 1004 %08x" % flow_entry(1 << 6, 0), "W 0198 00000001"]
+        lines += ["I %d %08x 00000000" % (cycle, port_tag(0)) for cycle in range(40) if cycle % 17 != 16]
+        lines += ["I 49 %08x 00000031" % port_tag(1), "I 59 %08x 0000003b" % port_tag(1), "C 60 0040", "R 60"]
         sent, _ = simulate(lines)
-        later = [(port, cycle - word) for cycle, port, _, word in sent if word >= 18]
-        self.assertEqual(later, [(port, 25) for port in range(12)] + [(15, 18)])
+        self.assertEqual([(word, cycle - word) for cycle, port, _, word in sent if port == 6], [(49, 8), (59, 8)])
+
+    def test_copies_for_all_ports_meet_their_bound_in_port_order(self):
+        # a cell for all 16 idle ports makes each of them express, and its k-th
+        # copy has 8 + max(2, k - 1) cycles. on an idle core the copies leave
+        # one a cycle from 8 on. with ports 0 and 1 granted at E0 and E1, the
+        # copy for port 2 goes first, and those for ports 1 and 3 to 15 take
+        # their bound
+        bounds = [8 + max(2, rank - 1) for rank in range(1, 17)]
+        lines = ["W 1000 %08x" % flow_entry(0xFFFF, 0), "I 0 %08x 00000000" % port_tag(0), "R 0"]
+        sent, _ = simulate(lines)
+        self.assertEqual(cycles_and_ports(sent), [(8 + port, port) for port in range(16)])
+        self.assertTrue(all(cycle <= bound for (cycle, _), bound in zip(cycles_and_ports(sent), bounds)))
+
+        lines = ["W %04x %08x" % (0x1000 + 4 * port, flow_entry(1 << port, 0)) for port in range(2)]
+        lines += ["W 1008 %08x" % flow_entry(0xFFFF, 0)]
+        lines += ["I %d %08x %08x" % (cycle, port_tag(flow), cycle) for cycle, flow in ((1, 0), (2, 1), (3, 2))]
+        lines.append("R 3")
+        sent, _ = simulate(lines)
+        latency = {port: cycle - word for cycle, port, _, word in sent if word == 3}
+        self.assertEqual([latency[port] for port in range(16)], [9, 10, 8] + bounds[3:])
+        self.assertEqual(latency[1], bounds[1])
+        self.assertTrue(all(latency[port] <= bounds[port] for port in range(16)))
+
+    def test_unicast_behind_two_waiting_express_ports(self):
+        # the second cells for ports 0 and 1 and the third for port 0 make their
+        # ports express while the spacing holds them. the cell of 5 for port 3
+        # finds ports 1 and 0 waiting, both are granted first, and it takes 10
+        # cycles
+        lines = ["W %04x %08x" % (0x1000 + 4 * port, flow_entry(1 << port, 0)) for port in range(4)]
+        lines += ["I %d %08x %08x" % (cycle, port_tag(flow), cycle) for cycle, flow in enumerate((0, 0, 1, 1, 0, 3))]
+        lines.append("R 5")
+        core = ExpressProbe()
+        sent = core.run(oqs_model.parse_stimulus(lines, "test"))
+        self.assertEqual(core.waiting[5], [1, 0])
+        self.assertEqual(core.express_copies[(5, 3)], (True, 12))
+        self.assertEqual([(port, cycle - word) for cycle, port, _, word in sent if word == 5], [(3, 10)])
 
     def test_random_search_finds_no_express_cell_above_twelve(self):
-        worst, express_cells = search_express_latency(seed=1, trials=200)
-        self.assertGreater(express_cells, 2000)
-        self.assertLessEqual(worst, 12)
-        self.assertEqual(worst, 10)
+        found = search_express_latency(seed=1, trials=200, multicast=False)
+        self.assertGreater(found.unicast_cells, 2000)
+        self.assertLessEqual(found.unicast_worst, 12)
+        self.assertEqual(found.unicast_worst, 10)
 
         # the same search does find the fault of round robin among express ports
-        worst, _ = search_express_latency(seed=1, trials=200, rule=round_robin_among_express)
-        self.assertGreater(worst, 12)
+        found = search_express_latency(seed=1, trials=200, multicast=False, rule=round_robin_among_express)
+        self.assertGreater(found.unicast_worst, 12)
+
+    def test_random_search_with_multicast_keeps_each_bound(self):
+        # a unicast cell behind express copies of an earlier multicast cell has
+        # no bound of 12, and the search does find such cells above it
+        found = search_express_latency(seed=1, trials=200)
+        self.assertGreater(found.unicast_bounded, 2000)
+        self.assertGreater(found.multicast_bounded, 2000)
+        self.assertLessEqual(found.unicast_bounded_worst, 12)
+        self.assertEqual(found.over_bound, 0)
+        self.assertGreater(found.unicast_worst, 12)
+
+        found = search_express_latency(seed=1, trials=200, rule=round_robin_among_express)
+        self.assertGreater(found.over_bound, 0)
 
     def test_random_search_in_four_classes(self):
         # port cells in four classes; without lead grants the search finds
         # express cells sent after a later class
-        worst, express_cells = search_express_latency(seed=2, trials=200, classes=4)
-        self.assertGreater(express_cells, 2000)
-        self.assertLessEqual(worst, 12)
-        worst, _ = search_express_latency(seed=2, trials=200, classes=4, leads=False)
-        self.assertGreater(worst, 12)
+        found = search_express_latency(seed=2, trials=200, classes=4)
+        self.assertGreater(found.unicast_bounded, 2000)
+        self.assertLessEqual(found.unicast_bounded_worst, 12)
+        self.assertLessEqual(found.over_bound, 0)
+        found = search_express_latency(seed=2, trials=200, classes=4, leads=False)
+        self.assertGreater(found.unicast_bounded_worst, 12)
+        self.assertGreater(found.over_bound, 0)
 
     def test_express_grant_sends_the_express_cell_before_a_later_class(self):
         # port 0 is granted for the class-1 cell of 60 at 62, so the class-1
@@ -317,21 +482,32 @@ class ExpressGrant(unittest.TestCase):
 
     def test_lead_grant_of_a_multicast_copy(self):
         # the same order with a multicast to ports 0 and 5 in place of the cell
-        # of 61: its copy for port 0 is not express and waits its round-robin
-        # turn, but it is the port's lead cell, so that grant sends it ahead of
-        # the class-2 cell of 62
+        # of 61 and a credit limit of 1 on port 0. the grant at 62 leaves port 0
+        # without credit, so the copy is not express and waits for the credit of
+        # 70 and its round-robin turn. it is the lead cell of port 0, so that
+        # grant sends it ahead of the class-2 cell of 62, which plain DWRR sends
+        # first
         lines = [
             "W 1000 %08x" % flow_entry(0xFFFE, 0),
             "W 1004 %08x" % flow_entry(1, 1),
             "W 1008 %08x" % flow_entry(1, 2),
             "W 100c %08x" % flow_entry(0x21, 1),
+            "W 0180 00000001",
         ]
         lines += ["I %d %08x 00000000" % (cycle, port_tag(0)) for cycle in range(40) if cycle % 17 != 16]
         lines += ["I %d %08x %08x" % (cycle, port_tag(flow), cycle) for cycle, flow in ((60, 1), (61, 3), (62, 2))]
-        lines.append("R 62")
-        sent, _ = simulate(lines)
+        lines += ["C 70 0001", "C 90 0001", "R 90"]
+        stim = oqs_model.parse_stimulus(lines, "test")
+        core = ExpressProbe()
+        sent = core.run(stim)
         self.assertEqual([word for _, port, _, word in sent if port == 0], [60, 61, 62])
+        self.assertNotIn((61, 0), core.express_copies)
         self.assertGreater([cycle - word for cycle, port, _, word in sent if port == 0][1], 12)
+
+        plain = oqs_model.Core()
+        plain.lead_class = NoLeads()
+        sent = plain.run(stim)
+        self.assertEqual([word for _, port, _, word in sent if port == 0], [60, 62, 61])
 
     def test_lead_grant_takes_other_queues_as_empty(self):
         # class 1 holds a 64-byte deficit after the cell of 60, so plain DWRR

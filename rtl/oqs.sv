@@ -98,7 +98,6 @@ module oqs
   logic [CELL_BITS-1:0]        bc_data;
   logic [15:0]                 bc_tag;
   logic [NUM_PORTS-1:0]        port_admitted;
-  logic                        admitted_unicast;
   logic [NUM_PARTITIONS-1:0][8:0] occupancy;
   logic                        drop_miss;
   logic                        drop_full;
@@ -293,7 +292,6 @@ module oqs
     .bc_data           (bc_data),
     .bc_tag            (bc_tag),
     .port_admitted     (port_admitted),
-    .admitted_unicast  (admitted_unicast),
     .ing_xoff          (ing_xoff),
     .occupancy         (occupancy),
     .drop_miss         (drop_miss),
@@ -305,7 +303,6 @@ module oqs
     .clk              (core_clk),
     .rst_n            (reset_arbiter_n),
     .port_admitted    (port_admitted),
-    .admitted_unicast (admitted_unicast),
     .egr_credit       (egr_credit),
     .port_hold        (gr_hold),
     .credit_limit     (credit_limit),

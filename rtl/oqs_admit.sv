@@ -32,7 +32,6 @@ module oqs_admit
   output logic [CELL_BITS-1:0]                   bc_data,
   output logic [15:0]                            bc_tag,
   output logic [NUM_PORTS-1:0]                   port_admitted,
-  output logic                                   admitted_unicast,
 
   output logic [7:0]                             ing_xoff,
   output logic [NUM_PARTITIONS-1:0][8:0]         occupancy,
@@ -72,8 +71,6 @@ module oqs_admit
   logic [2:0]                                    cell_class;
   logic                                          cell_miss;
   logic [NUM_PARTITIONS-1:0]                     admitted;
-  logic                                          one_port;
-  logic                                          more_ports;
   logic [COUNTS-1:0]                             class_up;
   logic [COUNTS-1:0]                             class_down;
   logic [NUM_PARTITIONS-1:0]                     part_up;
@@ -149,16 +146,6 @@ module oqs_admit
     end
     for (int p = 0; p < NUM_PARTITIONS; p++)
       admitted[p] = cell_valid & (|cell_ports[4*p +: 4]);
-  end
-
-  // unicast in the final bitmap
-  always_comb begin
-    one_port   = 1'b0;
-    more_ports = 1'b0;
-    for (int q = 0; q < NUM_PORTS; q++) begin
-      more_ports = more_ports | (one_port & cell_ports[q]);
-      one_port   = one_port | cell_ports[q];
-    end
   end
 
   // per-source packet state
@@ -267,13 +254,11 @@ module oqs_admit
     if (!rst_n) begin
       bc_valid         <= '0;
       port_admitted    <= '0;
-      admitted_unicast <= 1'b0;
       drop_miss        <= 1'b0;
       drop_full        <= 1'b0;
     end else begin
       bc_valid         <= admitted;
       port_admitted    <= cell_valid ? cell_ports : '0;
-      admitted_unicast <= cell_valid & one_port & ~more_ports;
       drop_miss        <= cell_valid & cell_miss;
       drop_full        <= cell_valid & ~cell_miss & (cell_ports == '0);
     end

@@ -5,7 +5,6 @@ module oqs_arbiter
   input  logic                            rst_n,
 
   input  logic [NUM_PORTS-1:0]            port_admitted,
-  input  logic                            admitted_unicast,
   input  logic [NUM_PORTS-1:0]            egr_credit,
   input  logic [NUM_PORTS-1:0]            port_hold,
   input  logic [NUM_PORTS-1:0][11:0]      credit_limit,
@@ -33,12 +32,14 @@ module oqs_arbiter
   logic [NUM_PORTS-1:0]      sent_up;
   logic [NUM_PORTS-1:0]      sent_down;
 
+  logic [NUM_PORTS-1:0]      ready;
   logic [NUM_PORTS-1:0]      eligible;
   logic [NUM_PORTS-1:0]      arrival;
   logic [NUM_PORTS-1:0]      express_now;
   logic [NUM_PORTS-1:0]      express_eligible;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
   logic [NUM_PORTS-1:0]      express_blocked;
+  logic [NUM_PORTS-1:0]      arrival_below;
   logic [NUM_PORTS-1:0]      plain_grant;
   logic [NUM_PORTS-1:0]      express_grant;
   logic [NUM_PORTS-1:0]      grant;
@@ -84,7 +85,7 @@ module oqs_arbiter
   end
 
   // gr_hold is registered beside the arbiter because u_egq0 lies half the die
-  // away, and the extra cycle leaves five cycles of grants in flight, of which
+  // away, and with it four cycles of grants are in flight, of which
   // the three-cycle spacing allows two, so a pending-link FIFO still peaks at
   // 14 of its 16 entries.
   always_ff @(posedge clk)
@@ -95,30 +96,37 @@ module oqs_arbiter
   always_ff @(posedge clk)
     enable <= egress_enable;
 
-  // eligibility
-  always_comb begin
-    for (int q = 0; q < NUM_PORTS; q++)
-      eligible[q] = (pending_any[q] | port_admitted[q])
-                  & credit_ok[q]
-                  & ~hold[q]
-                  & enable
-                  & ~granted_1[q]
-                  & ~granted_2[q];
-  end
-
-  // A unicast cell admitted for a port with nothing else pending makes the port
-  // express at once, so the cell can be granted in the cycle after its admission.
+  // eligibility: a ready port is kept from a grant only by an empty pending
+  // count and the spacing
   always_comb begin
     for (int q = 0; q < NUM_PORTS; q++) begin
-      arrival[q]     = port_admitted[q] & admitted_unicast & ~pending_any[q];
+      ready[q]    = credit_ok[q] & ~hold[q] & enable;
+      eligible[q] = (pending_any[q] | port_admitted[q])
+                  & ready[q]
+                  & ~granted_1[q]
+                  & ~granted_2[q];
+    end
+  end
+
+  // Each copy admitted for a ready port with nothing else pending makes the port
+  // express at once, unicast or multicast, so the copy can be granted in the
+  // cycle after its admission. A port stays express while it is ready, until its
+  // grant; in a cycle in which it is not ready it stops being express, so a port
+  // held by its credit, gr_hold or CTRL.EGR_EN takes no place ahead of ports
+  // that become express later.
+  always_comb begin
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      arrival[q]     = port_admitted[q] & ~pending_any[q] & ready[q];
       express_now[q] = express[q] | arrival[q];
     end
   end
 
   assign express_eligible = eligible & express_now;
 
-  // Age of each pair of ports, written when the later one becomes express. The
-  // bits have no reset, because a pair is read only while both ports are express.
+  // Age of each pair of ports, written when the later one becomes express. Of
+  // two ports that become express in the same cycle, the lower-numbered one is
+  // older. The bits have no reset, because a pair is read only while both ports
+  // are express.
   for (genvar low = 0; low < NUM_PORTS; low++) begin : gen_age
     for (genvar high = low + 1; high < NUM_PORTS; high++) begin : gen_pair
       logic low_first;
@@ -138,10 +146,14 @@ module oqs_arbiter
   end
 
   // The oldest eligible express port is granted. A port that becomes express in
-  // this cycle is younger than every other, before its pair bits are written.
+  // this cycle is younger than every port already express, and than the
+  // lower-numbered ports that become express with it, before its pair bits are
+  // written.
+  assign arrival_below = prefix_or(express_eligible & arrival) << 1;
+
   always_comb begin
     for (int q = 0; q < NUM_PORTS; q++)
-      express_blocked[q] = arrival[q] ? |(express_eligible & express)
+      express_blocked[q] = arrival[q] ? (|(express_eligible & express)) | arrival_below[q]
                                       : |(express_eligible & express & ahead[q]);
   end
 
@@ -162,7 +174,7 @@ module oqs_arbiter
       end else begin
         granted_1[q] <= grant[q];
         granted_2[q] <= granted_1[q];
-        express[q]   <= express_now[q] & ~grant[q];
+        express[q]   <= express_now[q] & ready[q] & ~grant[q];
         if (grant != '0)
           after_last[q] <= below_grant[q];
       end

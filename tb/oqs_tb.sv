@@ -43,6 +43,14 @@ module oqs_tb;
   localparam int PROBE_EMPTY   = 1;
   localparam int PROBE_EXPRESS = 2;
 
+  localparam int EXPRESS_NONE  = 0;
+  localparam int EXPRESS_SURE  = 1;
+  localparam int EXPRESS_MAYBE = 2;
+
+  localparam int COPY_KEPT  = 1;
+  localparam int COPY_DOUBT = 2;
+  localparam int COPY_LEFT  = 3;
+
   localparam int PHASE_RESET = 0;
   localparam int PHASE_CLEAR = 1;
   localparam int PHASE_RUN   = 2;
@@ -329,6 +337,8 @@ module oqs_tb;
   int          mac_chance [16];
   int          mac_release [16];
   logic [15:0] spurious_credit = '0;
+  logic [15:0] credit_burst = '0;
+  int          credit_burst_cycle = -1;
   bit          mac_stalls = 1'b0;
   bit          reset_credit_noise = 1'b0;
   int          egress_idle = 0;
@@ -965,6 +975,12 @@ module oqs_tb;
           end
         end
       end
+      for (int q = 0; q < 16; q++)
+        if (credit_burst[q] && !credit[q] && mac_fifo[q].size() > 0) begin
+          credit[q] = 1'b1;
+          void'(mac_fifo[q].pop_front());
+        end
+      credit_burst = '0;
       log_spurious[cyc] = spurious_credit;
       credit |= spurious_credit;
       spurious_credit = '0;
@@ -1447,6 +1463,7 @@ module oqs_tb;
 
   int figure_latency = -1;
   int figure_express = -1;
+  int figure_late_copy = -1;
 
   int judge_requests = 0;
   int judge_completions = 0;
@@ -1766,7 +1783,7 @@ module oqs_tb;
     end
   endfunction
 
-  // arbiter replay (R1, R8); a port is eligible for sure, perhaps, or not at all
+  // arbiter replay (R1, R8); a port is ready for sure, perhaps, or not at all
   function automatic void replay_arbiter(input bit idle_probes);
     int pending_in [16];
     int granted [16];
@@ -1775,24 +1792,32 @@ module oqs_tb;
     int credit_maybe [16];
     int link_depth [16];
     int link_peak [16][8];
-    bit express [16];
-    int express_since [16];
+    int express [16];
+    int express_age [16];
     int express_cell [16];
-    int express_older [16];
+    int express_rank [16];
     int express_spacing [16];
-    int express_quiet [16];
-    bit express_stalled [16];
-    int quiet_edge, fault_edge, own_judged, bound_judged, bound_skipped;
+    int express_ahead [16];
+    bit express_unicast [16];
+    bit express_multicast [16];
+    int copy_rank [int];
+    int copy_state [int];
+    bit several;
+    int own_judged, own_unjudged, left_express, unicast_judged, multicast_judged, order_unjudged;
+    int probe_judged, probe_late, probe_unjudged, probe_left, probe_full, figure_late;
     int last;
     last = 15;
-    quiet_edge = epoch_start_cycle;
-    fault_edge = epoch_start_cycle;
+    several = 1'b0;
     own_judged = 0;
-    bound_judged = 0;
-    bound_skipped = 0;
+    own_unjudged = 0;
+    left_express = 0;
+    unicast_judged = 0;
+    multicast_judged = 0;
+    order_unjudged = 0;
     for (int q = 0; q < 16; q++) begin
-      express[q] = 1'b0;
-      express_since[q] = 0;
+      express[q] = EXPRESS_NONE;
+      express_age[q] = 0;
+      express_cell[q] = -1;
       pending_in[q] = 0;
       granted[q] = 0;
       last_grant[q] = -100;
@@ -1803,32 +1828,10 @@ module oqs_tb;
         link_peak[q][back] = 0;
     end
     for (int at = epoch_start_cycle; at < cyc - 8; at++) begin
-      logic [15:0] sure, maybe;
+      logic [15:0] ready_sure, ready_maybe, sure, maybe;
       int grant, enable_low, enable_high;
+      bit quiet, doubt;
       reg_range(REG_EGR_EN, at, enable_low, enable_high);
-      if (at - 2 >= epoch_start_cycle && log_accept[at - 2] >= 0) begin
-        int id;
-        id = log_accept[at - 2];
-        for (int q = 0; q < 16; q++)
-          if (cell_exit[id][q] >= 0) begin
-            // a unicast cell admitted with nothing else pending, after the grant of its edge, makes its port express
-            if ($countones(cell_sent[id]) == 1 && pending_in[q] == granted[q]) begin
-              express[q] = 1'b1;
-              express_since[q] = at - 1;
-              express_cell[q] = id;
-              express_older[q] = 0;
-              for (int other = 0; other < 16; other++)
-                if (other != q && express[other])
-                  express_older[q]++;
-              express_spacing[q] = max_of(0, last_grant[q] + 3 - at);
-              express_quiet[q] = quiet_edge;
-              express_stalled[q] = 1'b0;
-            end
-            pending_in[q]++;
-          end
-      end
-      if (!(express.or()))
-        quiet_edge = at - 1;
 
       // a credit may count for the grant after its pulse, and counts for sure two cycles later
       if (at - 1 >= epoch_start_cycle)
@@ -1854,80 +1857,143 @@ module oqs_tb;
         link_peak[q][0] = link_depth[q];
       end
 
-      sure = '0;
-      maybe = '0;
+      // ready: credit, gr_hold low and EGR_EN
       for (int q = 0; q < 16; q++) begin
         int limit_low, limit_high, out_low, out_high, hold_peak;
-        bit basic;
         reg_range(REG_LIMIT + q, at, limit_low, limit_high);
         out_high = granted[q] - credit_sure[q];
         out_low = granted[q] - credit_maybe[q];
         hold_peak = 0;
         for (int back = 0; back < 8; back++)
           hold_peak = max_of(hold_peak, link_peak[q][back]);
+        ready_sure[q] = enable_low == 1 && out_high < limit_low && hold_peak < HOLD_MARGIN;
+        ready_maybe[q] = enable_high == 1 && out_low < limit_high;
+      end
+
+      quiet = 1'b1;
+      for (int q = 0; q < 16; q++)
+        if (express[q] != EXPRESS_NONE)
+          quiet = 1'b0;
+      if (quiet)
+        several = 1'b0;
+
+      // every copy admitted for a ready port with nothing else pending makes the
+      // port express, after the grant of its edge; copies of one cell by port number
+      if (at - 2 >= epoch_start_cycle && log_accept[at - 2] >= 0) begin
+        int id, arrivals;
+        bit unicast;
+        id = log_accept[at - 2];
+        unicast = $countones(cell_sent[id]) == 1;
+        arrivals = 0;
+        for (int q = 0; q < 16; q++)
+          if (cell_exit[id][q] >= 0) begin
+            if (pending_in[q] == granted[q] && ready_maybe[q]) begin
+              arrivals++;
+              express[q] = ready_sure[q] ? EXPRESS_SURE : EXPRESS_MAYBE;
+              express_age[q] = (at - 1) * 16 + q;
+              express_cell[q] = id;
+              express_rank[q] = arrivals;
+              express_spacing[q] = max_of(0, last_grant[q] + 3 - at);
+              express_ahead[q] = 0;
+              express_unicast[q] = unicast && !several;
+              express_multicast[q] = !unicast && quiet;
+              copy_rank[id * 16 + q] = arrivals;
+              copy_state[id * 16 + q] = ready_sure[q] ? COPY_KEPT : COPY_DOUBT;
+            end
+            pending_in[q]++;
+          end
+        if (arrivals > 1)
+          several = 1'b1;
+      end
+
+      sure = '0;
+      maybe = '0;
+      for (int q = 0; q < 16; q++) begin
+        bit basic;
         basic = pending_in[q] > granted[q] && at - last_grant[q] > 2;
-        sure[q] = basic && enable_low == 1 && out_high < limit_low && hold_peak < HOLD_MARGIN;
-        maybe[q] = basic && enable_high == 1 && out_low < limit_high;
-        if (express[q] && !(enable_low == 1 && out_high < limit_low && hold_peak < HOLD_MARGIN)) begin
-          fault_edge = at;
-          express_stalled[q] = 1'b1;
-        end
+        sure[q] = basic && ready_sure[q];
+        maybe[q] = basic && ready_maybe[q];
       end
 
       grant = log_grant[at];
+      doubt = 1'b0;
       if (grant >= 0) begin
         if (!maybe[grant]) begin
           fail($sformatf("cycle %0d: port %0d granted while not eligible (pending %0d, outstanding %0d, last grant %0d)",
                          at, grant, pending_in[grant] - granted[grant], granted[grant] - credit_maybe[grant], last_grant[grant]));
           return;
         end
-        // express ports go first, the oldest of them; round robin only among the rest
-        for (int q = 0; q < 16; q++)
-          if (express[q] && sure[q] && (!express[grant] || express_since[q] < express_since[grant])) begin
+
+        // express ports go first, the oldest of them
+        for (int q = 0; q < 16; q++) begin
+          bit older;
+          if (q == grant || express[q] == EXPRESS_NONE || !maybe[q])
+            continue;
+          older = express[grant] == EXPRESS_NONE || express_age[q] < express_age[grant];
+          if (express[q] == EXPRESS_SURE && sure[q] && older) begin
             fail($sformatf("cycle %0d: port %0d granted while port %0d, express since cycle %0d, was eligible",
-                           at, grant, q, express_since[q]));
+                           at, grant, q, express_age[q] / 16));
             return;
           end
-        for (int step = 1; step < 16 && !express[grant]; step++) begin
+          if (older || express[grant] == EXPRESS_MAYBE)
+            doubt = 1'b1;
+        end
+
+        // round robin only among the rest
+        for (int step = 1; step < 16 && express[grant] != EXPRESS_SURE; step++) begin
           int q;
           q = (last + step) % 16;
           if (q == grant)
             break;
-          if (sure[q]) begin
+          if (sure[q] && express[grant] == EXPRESS_MAYBE)
+            doubt = 1'b1;
+          else if (sure[q]) begin
             fail($sformatf("cycle %0d: port %0d granted while port %0d, ahead of it in round-robin order after port %0d, was eligible",
                            at, grant, q, last));
             return;
           end
         end
-        // express latency: while its port stays eligible only the older express ports
-        // and its own spacing go first, and the 12-cycle bound holds while every
-        // express port has kept credit, gr_hold low and EGR_EN since the last edge
-        // at which none was express
-        if (express[grant]) begin
-          int id, latency, allowed;
+        if (doubt)
+          order_unjudged++;
+
+        // own bound of an express copy whose port stayed ready: 8 cycles, its
+        // spacing and the older express ports granted ahead of it
+        if (express[grant] != EXPRESS_NONE) begin
+          int id, latency, rank;
           id = express_cell[grant];
+          rank = express_rank[grant];
           latency = cell_exit[id][grant] - cell_cycle[id];
-          allowed = 8 + express_spacing[grant] + express_older[grant];
-          if (!express_stalled[grant]) begin
+          if (express[grant] == EXPRESS_SURE && copy_state[id * 16 + grant] == COPY_KEPT) begin
             own_judged++;
-            if (latency > allowed) begin
-              fail($sformatf("express cell %0d left port %0d after %0d cycles, over %0d (spacing %0d, %0d older express ports)",
-                             id, grant, latency, allowed, express_spacing[grant], express_older[grant]));
+            if (latency > 8 + express_spacing[grant] + express_ahead[grant]) begin
+              fail($sformatf("express cell %0d left port %0d after %0d cycles, over %0d (spacing %0d, %0d older express ports granted ahead)",
+                             id, grant, latency, 8 + express_spacing[grant] + express_ahead[grant],
+                             express_spacing[grant], express_ahead[grant]));
               return;
             end
-          end
-          if (fault_edge > express_quiet[grant])
-            bound_skipped++;
-          else begin
-            bound_judged++;
-            if (express_older[grant] > 2 || latency > 12) begin
-              fail($sformatf("express cell %0d left port %0d after %0d cycles, behind %0d older express ports (at most 2 and 12 cycles)",
-                             id, grant, latency, express_older[grant]));
-              return;
+            if (express_unicast[grant]) begin
+              unicast_judged++;
+              if (latency > 12) begin
+                fail($sformatf("unicast express cell %0d left port %0d after %0d cycles, over 12, with no cell since the last quiet edge making two ports express",
+                               id, grant, latency));
+                return;
+              end
             end
-          end
+            if (express_multicast[grant]) begin
+              multicast_judged++;
+              if (latency > 8 + max_of(2, rank - 1)) begin
+                fail($sformatf("express copy %0d of multicast cell %0d, admitted with no port express, left port %0d after %0d cycles, over %0d",
+                               rank, id, grant, latency, 8 + max_of(2, rank - 1)));
+                return;
+              end
+            end
+          end else
+            own_unjudged++;
+          for (int q = 0; q < 16; q++)
+            if (q != grant && express[q] != EXPRESS_NONE && express_age[grant] < express_age[q])
+              express_ahead[q]++;
         end
-        express[grant] = 1'b0;
+        express[grant] = EXPRESS_NONE;
         granted[grant]++;
         last_grant[grant] = at;
         last = grant;
@@ -1935,48 +2001,87 @@ module oqs_tb;
         fail($sformatf("cycle %0d: no grant while ports %h were eligible", at, sure));
         return;
       end
+
+      // a port that is not ready stops being express
+      for (int q = 0; q < 16; q++) begin
+        if (express[q] == EXPRESS_NONE)
+          continue;
+        if (!ready_maybe[q]) begin
+          express[q] = EXPRESS_NONE;
+          copy_state[express_cell[q] * 16 + q] = COPY_LEFT;
+          left_express++;
+        end else if (!ready_sure[q]) begin
+          express[q] = EXPRESS_MAYBE;
+          copy_state[express_cell[q] * 16 + q] = COPY_DOUBT;
+        end
+      end
     end
 
-    $display("express cells: %0d held to their spacing and older express ports, %0d to 12 cycles, %0d outside the conditions of the 12",
-             own_judged, bound_judged, bound_skipped);
+    $display("express copies: %0d held to their own bound, %0d unicast to 12 cycles, %0d multicast to 8 + max(2, k - 1), %0d unjudged with ready unknown, %0d stopped being express; %0d grant orders unjudged",
+             own_judged, unicast_judged, multicast_judged, own_unjudged, left_express, order_unjudged);
 
-    // empty-queue latency
+    // empty-queue latency over every copy of every probe cell
+    probe_judged = 0;
+    probe_late = 0;
+    probe_unjudged = 0;
+    probe_left = 0;
+    probe_full = 0;
+    figure_late = -1;
     for (int id = epoch_first_cell; id < cell_count; id++) begin
       if (!cell_probe[id])
         continue;
       for (int q = 0; q < 16; q++) begin
-        int leave, ahead, latency;
-        bit empty;
-        leave = cell_exit[id][q];
-        if (leave < 0)
+        int key, latency, rank;
+        if (cell_exit[id][q] < 0)
           continue;
-        latency = leave - cell_cycle[id];
-        ahead = 0;
-        for (int at = cell_cycle[id] + 2; at < leave - 6; at++)
-          if (log_grant[at] >= 0 && log_grant[at] != q)
-            ahead++;
-        empty = 1'b1;
-        for (int other = epoch_first_cell; other < id; other++)
-          if (cell_exit[other][q] - 6 >= cell_cycle[id] + 2)
-            empty = 1'b0;
+        key = id * 16 + q;
+        latency = cell_exit[id][q] - cell_cycle[id];
+        rank = copy_rank.exists(key) ? copy_rank[key] : 0;
         if (verbose)
-          $display("probe cell %0d port %0d: latency %0d, %0d granted ahead%s", id, q, latency, ahead, empty ? "" : ", queue not empty");
-        if (idle_probes && (latency != 8 || !empty)) begin
+          $display("probe cell %0d port %0d: latency %0d, express copy %0d, state %0d", id, q, latency, rank,
+                   copy_state.exists(key) ? copy_state[key] : 0);
+        if (idle_probes && (!copy_state.exists(key) || copy_state[key] != COPY_KEPT || latency != 8)) begin
           fail($sformatf("cell %0d through an idle core to port %0d took %0d cycles, not 8", id, q, latency));
           return;
         end
-        // no probe here meets more than two express cells, so every unicast one is held to the 12-cycle limit
-        if (empty && $countones(cell_sent[id]) == 1 && latency > 12) begin
-          fail($sformatf("unicast cell %0d into the empty queue of port %0d took %0d cycles with %0d granted ahead, over 12",
-                         id, q, latency, ahead));
+        if (!copy_state.exists(key)) begin
+          probe_full++;
+          continue;
+        end
+        if (copy_state[key] == COPY_DOUBT) begin
+          probe_unjudged++;
+          continue;
+        end
+        if (copy_state[key] == COPY_LEFT) begin
+          probe_left++;
+          continue;
+        end
+        // the sixth and later express copies of one cell wait for the lower ones
+        if (rank >= 6) begin
+          probe_late++;
+          figure_late = max_of(figure_late, latency);
+          if (latency > 8 + max_of(2, rank - 1)) begin
+            fail($sformatf("cell %0d into the empty queue of port %0d, its express copy %0d, took %0d cycles, over %0d",
+                           id, q, rank, latency, 8 + max_of(2, rank - 1)));
+            return;
+          end
+          continue;
+        end
+        probe_judged++;
+        if (latency > 12) begin
+          fail($sformatf("cell %0d into the empty queue of port %0d, its express copy %0d, took %0d cycles, over 12",
+                         id, q, rank, latency));
           return;
         end
-        if (empty && ahead <= 4)
-          figure_latency = max_of(figure_latency, latency);
-        if (empty && cell_probe[id] == PROBE_EXPRESS)
+        figure_latency = max_of(figure_latency, latency);
+        if (cell_probe[id] == PROBE_EXPRESS)
           figure_express = max_of(figure_express, latency);
       end
     end
+    $display("empty-queue probes: %0d copies held to 12 cycles, %0d later copies to 8 + max(2, k - 1), %0d unjudged with ready unknown, %0d whose port stopped being ready, %0d into queues not empty",
+             probe_judged, probe_late, probe_unjudged, probe_left, probe_full);
+    if (probe_late > 0)
+      figure_late_copy = max_of(figure_late_copy, figure_late);
   endfunction
 
   // counters after a drain
@@ -2050,9 +2155,11 @@ module oqs_tb;
         flow_write(unicast_flow(q, variant), 16'h1 << q, (q + 3 * variant) % num_classes);
   endtask
 
+  // the wait keeps drain from ending before the copies reach the egress bus
   task automatic send_probe(input int source, input int flow);
     push_flow_packet(source, flow, 1, PROBE_EMPTY);
     wait_sent();
+    wait_cycles(12);
     drain(24);
   endtask
 
@@ -2060,6 +2167,70 @@ module oqs_tb;
     for (int q = 0; q < port_count; q++)
       send_probe((q * 5 + 2) % 16, unicast_flow(q, 0));
   endtask
+
+  // latency cases, judged as they leave; every miss is listed before the run fails
+  int case_misses = 0;
+
+  // wait until EGR_EN is 1 for sure, then some cycles more
+  task automatic egress_on_for(input int cycles);
+    int low, high;
+    reg_range(REG_EGR_EN, cyc, low, high);
+    while (low != 1) begin
+      @(posedge core_clk);
+      reg_range(REG_EGR_EN, cyc, low, high);
+    end
+    wait_cycles(cycles);
+  endtask
+
+  // accepted at the first port source's slot at least edges cycles on
+  task automatic send_on_slot(input int edges, input int flow);
+    int target;
+    @(posedge core_clk);
+    #0.1;
+    target = cyc + edges;
+    while (cyc < target || slot_expected == 16) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    push_flow_packet(slot_expected, flow, 1, PROBE_EMPTY);
+  endtask
+
+  // credits sampled at one edge and a cell for port q accepted edges later
+  task automatic credits_then_send(input logic [15:0] mask, input int edges, input int q);
+    @(posedge core_clk);
+    #0.1;
+    while ((slot_expected + edges) % 17 == 16) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    credit_burst = mask;
+    credit_burst_cycle = cyc;
+    if (edges == 0)
+      push_flow_packet(slot_expected, q, 1, PROBE_EMPTY);
+    else
+      send_on_slot(edges - 1, q);
+    wait_sent();
+  endtask
+
+  function automatic void judge_case(input string name, input int id, input int credit_edge, input int edges);
+    string text;
+    if (credit_edge >= 0 && cell_cycle[id] != credit_edge + edges) begin
+      fail($sformatf("bench: %s: the cell was accepted %0d edges after the credits", name, cell_cycle[id] - credit_edge));
+      return;
+    end
+    text = "";
+    for (int q = 0; q < 16; q++)
+      if (cell_exit[id][q] >= 0) begin
+        int latency;
+        latency = cell_exit[id][q] - cell_cycle[id];
+        text = {text, $sformatf(" port %0d %0d", q, latency)};
+        if (latency > 12) begin
+          $display("ERROR %s: cell %0d into the empty queue of port %0d took %0d cycles, over 12", name, id, q, latency);
+          case_misses++;
+        end
+      end
+    $display("latency case, %s: cycles by port%s", name, text);
+  endfunction
 
   // runs
 
@@ -2225,7 +2396,7 @@ module oqs_tb;
     sources_off();
     drain();
 
-    // ports 1 to 15 backlogged, beyond the figure's four cells ahead
+    // ports 1 to 15 backlogged
     for (int source = 0; source < port_count; source++) begin
       for (int q = 1; q < port_count; q++)
         gen_flows[source].push_back(unicast_flow(q, 0));
@@ -2302,10 +2473,93 @@ module oqs_tb;
     sources_off();
     drain();
 
+    // multicast cells into empty ports while ports 2 to 13 are backlogged
+    for (int source = 0; source < port_count; source++) begin
+      for (int q = 2; q < 14; q++)
+        gen_flows[source].push_back(unicast_flow(q, 0));
+      gen_max_cells[source] = 2;
+    end
+    generators(1'b1, 256);
+    wait_cycles(150);
+    for (int round = 0; round < 8; round++) begin
+      logic [15:0] dests [4] = '{16'h0003, 16'hC000, 16'h8001, 16'h4002};
+      push_mgmt_packet(dests[round % 4], round % num_classes, 1, PROBE_EMPTY);
+      wait_cycles(41);
+    end
+    sources_off();
+    drain();
+
+    // ports 1 to 4 and 6 to 15 fill while EGR_EN is 0, then a cell for ports 0 and 5
+    for (int q = 1; q < port_count; q++)
+      flow_write(q, 16'h1 << q, q % num_classes);
+    flow_write(49, 16'h0021, 1);
+    for (int round = 0; round < 3; round++) begin
+      int delays [3] = '{3, 9, 20};
+      reg_write(ADDR_CTRL, 32'h1);
+      for (int source = 0; source < port_count; source++)
+        for (int index = 0; index < 40; index++) begin
+          int q;
+          q = 1 + random_below(14);
+          push_flow_packet(source, q < 5 ? q : q + 1, 1);
+        end
+      wait_sent();
+      reg_write(ADDR_CTRL, 32'h3);
+      egress_on_for(delays[round]);
+      send_on_slot(0, 49);
+      wait_sent();
+      drain();
+      judge_case($sformatf("EGR_EN off, then %0d cycles on", delays[round]), cell_count - 1, -1, 0);
+    end
+
+    // Ports 1 to 12 held at LIMIT 1 with a cell waiting each, their credits
+    // returned at one edge, then a cell for port 15 (LIMIT at reset) or for
+    // port 13 (LIMIT 2, one cell outstanding). The waiting cells are unicast,
+    // or one multicast cell on flow 50.
+    flow_write(50, 16'h1FFE, 2);
+    for (int q = 1; q <= 12; q++)
+      reg_write(ADDR_CREDIT + 4 * q, 1);
+    reg_write(ADDR_CREDIT + 4 * 13, 2);
+    for (int round = 0; round < 6; round++) begin
+      int target, edges, stop;
+      target = round < 2 ? 15 : 13;
+      edges = round < 2 ? round + 1 : round - 2;
+      for (int q = 1; q <= 13; q++)
+        mac_hold[q] = 1'b1;
+      for (int q = 1; q <= 12; q++)
+        push_flow_packet(q, q, 1);
+      if (target == 13)
+        push_flow_packet(13, 13, 1);
+      stop = cyc + 400;
+      for (int q = 1; q <= (target == 13 ? 13 : 12); q++)
+        while (mac_fifo[q].size() == 0) begin
+          @(posedge core_clk);
+          if (cyc > stop)
+            fail($sformatf("bench: port %0d sent no cell to hold", q));
+        end
+      if (round == 3 || round == 5)
+        push_flow_packet(0, 50, 1);
+      else
+        for (int q = 1; q <= 12; q++)
+          push_flow_packet(q, q, 1);
+      wait_sent();
+      wait_cycles(24);
+      credits_then_send(16'h1FFE, edges, target);
+      wait_cycles(40);
+      for (int q = 1; q <= 13; q++)
+        mac_hold[q] = 1'b0;
+      drain();
+      judge_case($sformatf("credits of ports 1 to 12 back together, cell %0d edges later", edges), cell_count - 1, credit_burst_cycle, edges);
+    end
+    for (int q = 1; q <= 13; q++)
+      reg_write(ADDR_CREDIT + 4 * q, credit_reset());
+    if (case_misses > 0)
+      fail($sformatf("%0d copies into empty queues over 12 cycles in the latency cases", case_misses));
+
     check_epoch(1'b1, 1'b0);
     check_counters();
     $display("FIGURE empty_queue_latency_cycles %0d", figure_latency);
     $display("FIGURE express_latency_cycles %0d", figure_express);
+    $display("FIGURE late_copy_latency_cycles %0d", figure_late_copy);
   endtask
 
   task automatic test_multicast();

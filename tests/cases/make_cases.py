@@ -170,14 +170,14 @@ def make_latency():
     case.cell(slot_cycle(0, MANAGEMENT), management_tag(ports(14), 3, 1), word(2, MANAGEMENT, 0))
 
     case.comment("""
-        four copies, one a cycle from port 15 on, since port 14 was granted last
-        (accepted at 34, out at 42 to 45)""")
+        four copies, each making its idle port express, one a cycle in port
+        order (accepted at 34, out at 42 to 45)""")
     case.cell(slot_cycle(2, 0), port_tag(0x002, 64), word(2, 0, 1))
 
     case.comment("""
         a unicast to port 7 one cycle behind a multicast to ports 2, 3, 12 and 13:
-        port 7 is express, so it is granted ahead of the copies for ports 13, 2
-        and 3 and leaves at 79 (8 cycles), and the last copy at 82""")
+        the copies make their ports express first and leave in port order at 78
+        to 81, and port 7, younger, at 82 (11 cycles)""")
     case.cell(slot_cycle(4, 2), port_tag(0x003, 64), word(2, 2, 0))
     case.cell(slot_cycle(4, 3), port_tag(0x004, 64), word(2, 3, 0))
 
@@ -212,8 +212,10 @@ def make_latency():
     case.credit(240, ports(6))
 
     case.comment("""
-        ports 1 to 15 but 6 backlogged by 20 multicast cells from cycle 272 on:
-        a unicast for the empty queue of port 0 is granted first and leaves 8
+        ports 1 to 15 but 6 backlogged by 20 multicast cells from cycle 272 on,
+        of which only the first finds the ports idle and makes them express (out
+        in port order at 280 to 293): a unicast for the empty queue of port 0 is
+        granted first and leaves 8
         cycles after it is accepted (300, 320, 340), or 9 or 10 where the
         three-cycle spacing of port 0 holds it (322, 301, 341). The cell of 342
         finds the one of 341 still pending, so it is not express and waits its
