@@ -312,7 +312,7 @@ foreach pair $held {
 }
 
 # registers held among their loads
-# Admission's grant requests, u_admit.port_admitted and admitted_unicast, are
+# Admission's grant requests, u_admit.port_admitted, are
 # registered in the north strip beside admission and read only by the
 # arbiter, which is held in the south strip. The wire across u_egq1 then opens
 # the arbiter's longest cycle, the grant and the round-robin pointer, the

@@ -61,8 +61,8 @@ set oqs_reset_source_cell {^u_reset_sync\.q\$}
 set oqs_held_registers {^u_regs\.credit_value\\\[\d+\\\]\$_DFF_P_$}
 set oqs_held_register_count 12
 # registers moved to the middle of the gates that they feed, COUNT of them
-set oqs_load_registers {^u_admit\.(port_admitted\\\[\d+\\\]|admitted_unicast)\$_SDFF_PN0_$}
-set oqs_load_register_count 17
+set oqs_load_registers {^u_admit\.port_admitted\\\[\d+\\\]\$_SDFF_PN0_$}
+set oqs_load_register_count 16
 set oqs_arbiter_width 240.0
 set oqs_place_density 0.35
 set oqs_setup_margin 0
