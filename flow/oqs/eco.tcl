@@ -81,7 +81,21 @@ check_supplies 0
 # (eco_rule_nets in flow/common/eco.tcl says why)
 set rule_nets [eco_rule_nets]
 utl::info FLW 952 "eco: [llength $rule_nets] nets with a non-default rule routed again"
-foreach net [concat [eco_touched_nets $snapshot] $rule_nets] {
+
+# nets of pins that the router found without an access point
+set access_nets {}
+foreach name $oqs_eco_access_pins {
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$split + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: pin $name not found or not connected"
+  }
+  lappend access_nets [$iterm getNet]
+}
+utl::info FLW 956 "eco: [llength $access_nets] nets of pins without access routed again"
+
+foreach net [concat [eco_touched_nets $snapshot] $rule_nets $access_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -20,3 +20,8 @@ set oqs_eco_split_cell ""
 # router.
 set oqs_eco_congestion_iterations 50
 set oqs_eco_allow_congestion 0
+# Pins that the round's detailed route found without an access point
+# (DRT-1231), beside new cells on nets that the round did not touch; their
+# nets are routed again with the touched nets (oqs-40). Names are the
+# database's, whose brackets carry a backslash, doubled here for the list.
+set oqs_eco_access_pins {u_admit.bc_data\\[438\\]$_DFF_P_/SE}
