@@ -115,3 +115,8 @@ oqs-39-top-on-egq39,detailed route,,,,0,0,
 oqs-39-top-on-egq39,first swap stage (stage extraction),-48.8,-189.6,-18.1,,,
 oqs-39-top-on-egq39,second swap stage after the ECO round (stage extraction),-57.9,-327.1,1.0,,,
 oqs-39-top-on-egq39,sign-off (SS setup; FF hold),-57.2,,10.7,,0,
+oqs-40-top-rtl07,global route,-340.6,-7265.1,-10.2,0,,
+oqs-40-top-rtl07,swap stage (stage extraction),-59.9,-637.9,-19.6,,,
+oqs-40-top-rtl07,second swap stage (stage extraction),-87.5,-543.3,1.6,,,
+oqs-40-top-rtl07,sign-off without the ECO round (SS setup; FF hold),-60.1,,-8.5,,0,
+oqs-40-top-rtl07,sign-off (SS setup; FF hold),-90.6,,10.6,,0,

@@ -44,6 +44,35 @@ Release 1.0 is commit bde1304. Its figures come from one run of `make -j2 signof
 
 Main has moved on from release 1.0 in the RTL, the bench and both levels' flows. The table above stays release-02's.
 
+### Express multicast copies, and ports that are not ready (rtl-07, egq-42, oqs-40)
+
+rtl-07 (569fb49) mends the egress arbiter at two cases that missed the 12-cycle limit for a cell into an empty queue: a multicast copy never made its port express, so a cell for ports 0 and 5 sent as `CTRL.EGR_EN` returned with 14 ports backlogged waited for round robin (up to 22 cycles), and a port held by credit, `gr_hold` or `CTRL.EGR_EN` kept its express age, so twelve ports whose credits returned together went ahead of a later cell for an idle port (18 cycles). Every copy admitted for a ready port with nothing else pending now makes it express, copies of one cell in port order, and a port that is not ready stops being express. The interface specification states the rule and its bound, 8 + *s* + *a* cycles, once, with the conditions under which it gives 12 cycles and the bound 8 + max(2, *k* - 1) of a cell's *k*-th copy. A cell admitted while copies of an earlier multicast cell still wait can take longer than 12 cycles (up to 20 in the model's random search); one egress cell per cycle leaves no arbiter a way round that. The bench's empty-queue figure now covers every copy of every probe cell into an empty queue, whatever is granted ahead, and `test=latency` holds both cases, which fail on 8ac65aa's RTL. Release 1.0's figure of at most 12 cycles came from the earlier, filtered check. The partition's RTL is unchanged.
+
+egq-42 rebuilt the partition from an empty build folder at 569fb49 and ran its whole sign-off; it repeats egq-41's figures. oqs-40 built the top on egq-42's views from synthesis with the flow of 329080e, whose ECO round also routes again the net of a pin that the round's detailed route had found without an access point (DRT-1231), and ran the top's whole sign-off. The figures below are these two runs' (`runs/egq-42-rebuild-rtl07.rst`, `runs/oqs-40-top-rtl07.rst`).
+
+| target | limit | measured |
+|---|---|---|
+| `egq` sign-off | SIGNOFF PASS | `SIGNOFF FAIL egq`: 27 checks pass, DRC, LVS, routing, slack, clocks, IR drop, gate-level simulation and mutants among them; open on electrical (slew); `record` fails because `runs/signoff.csv` holds release-02's figures and no `bench_late_copy_latency_cycles` (egq-42) |
+| `oqs` sign-off | SIGNOFF PASS | `SIGNOFF FAIL oqs`: 25 checks pass, DRC (578 windows, 4,145 s), LVS, routing, IR drop, power, crossings, equivalence, gate-level simulation, bench and mutants among them; open on slack (setup), electrical (slew) and levels (the partition's run is not PASS); `clocks` failed only on the pending row `oqs:clocks`, whose miss is gone and which is removed; `record` fails as in the partition (oqs-40) |
+| empty-queue latency | at most 12 cycles | 12 over every copy of every probe cell into an empty queue, the sixth and later copies of a cell 23 at most against 8 + max(2, *k* - 1); express 10 (`test=latency`, both levels' bench in egq-42 and oqs-40) |
+| bench, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs at the top and 15 of 15 for the partition; 100% of lines and branches; `oqs` 28 of 30 and 20 of 20 (survivors 9 and 24), `egq` 29 of 30 and 19 of 20 (survivors 1 and control 94) (continuous-integration run on 569fb49) |
+| setup and hold, `egq` | met at every corner | setup +20.7 ps at SS, hold +8.5 ps at FF (egq-42) |
+| maximum transition, `egq` | 80 ps data | 634 pins over at SS (493 at TT, 461 at FF), worst 270.0 ps at `wire40286/A` (egq-42) |
+| setup at SS, `oqs` | met | -90.6 ps on 12 of 9,992 endpoints, `ing_tag[9]` into `u_flow3.u_macro/ce_in` (oqs-40; without the ECO round -60.1 ps on 19) |
+| hold, `oqs` | met at every corner | met (oqs-40; without the ECO round -8.5 ps at FF on 17) |
+| maximum transition, `oqs` | 80 ps data | 2,193 pins over at SS (1,460 at TT, 1,223 at FF), worst 277.1 ps at `wire88604/A` (oqs-40) |
+| clocks, `oqs` | sign-off's limits | every item passes (oqs-40) |
+| flat timing across both levels | setup at SS and hold at FF met | setup -53.6 ps (9 endpoints), hold -2.3 ps (8 endpoints) (`make report-flat-timing`, oqs-40 on egq-42) |
+| core-clock insertion and skew across levels | at most 600 ps and 100 ps | 744.7 ps and 129.9 ps at SS, the latest at `reset_copy_n[2]` (`make report-clock`, oqs-40); the partition's tree 277.5 ps and 67.3 ps (egq-42) |
+| clock-trunk layers | M5-M6 in `egq`, M6-M7 in `oqs`, apart from pin access | `egq` 326 violations, 6,831.7 um of trunk, 298.1 um of pin access (egq-42); `oqs` 100 violations, 509.2 um of 11,426.6 um off M6-M7, 152.4 um of it pin access (oqs-40) |
+| power at TT, IR drop | IR 1.0% in `egq`, 2.0% in `oqs` | `egq` 95.1 mW, 0.81% (egq-42); `oqs` 425.6 mW with each partition at its own run's 95.1 mW, 0.81% (5.7 mV) (oqs-40) |
+| SLVT share | at most 25% at each level | 6.4% in `egq` (egq-42), 8.4% in `oqs` (oqs-40) |
+| scan shift, floorplan checks | pass | scan shift passes both levels' chains (2 of 5,218 flops, 8 of 24,662); floorplan `egq` 8 of 8, `oqs` 7 of 8 with the aspect rule at 4.28:1 (egq-42, oqs-40) |
+
+The same build without the top's ECO round (`OQS_ECO=0`, final stage on the first swaps) gave `SIGNOFF FAIL oqs` with 24 checks passing, DRC and LVS among them, setup -60.1 ps on 19 endpoints and hold -8.5 ps at FF on 17: the round closes hold and costs setup 30 ps on the same `ing_tag` paths, where its hold buffers sit. At the top's placement `ready_level` lay 410 um east of the reset synchronizer, and its data input, which reads `reset_sync_n`, read -340.6 ps at global route through a chain of 45 small repeaters; it met setup after routing. `make check-views` fails as before (1,078 earliest values beyond 2 ps at SS), and the four-state check passes on the routed netlists.
+
+The routed partition of egq-42 is `doc/images/egq42_routed.png` and the routed top of oqs-40 `doc/images/oqs40_routed.png` (`make picture-oqs`).
+
 ### The ECO round on by default (egq-39, egq-41, oqs-39)
 
 Both levels now end with an ECO round after the threshold-voltage swaps (`EGQ_ECO=1`, `OQS_ECO=1`, c5aec0c): hold repair on the swap stage's extraction (in the partition since d3ec5ac after two slew steps, egq-41 below), a route of the touched nets with every other wire kept, and swaps again. Earlier rounds left spacing violations beside the clock's wide wires that the detailed router did not count (egq-38, oqs-37). The cause: the detailed router, started on a routed database, reads a kept wire of a non-default rule at the layer's own width, so it routed new wires 24 nm beside 0.12 um clock wires where the technology asks 72 nm, and it wrote those nets back without the taper flags of their pin segments. The round now destroys the rule nets' wires with the touched nets' and routes them again from their guides (`eco_rule_nets` in `flow/common/eco.tcl`). egq-39 ran the round on egq-36's build and the partition's whole sign-off on it, and `make egq-final egq-abstract` at c5aec0c in another build folder gave the same DEF, netlist, LEF and Liberty. oqs-39 built the top on egq-39's views from the floorplan on, with the flow of c5aec0c, and ran the top's whole sign-off.
@@ -68,7 +97,7 @@ oqs-39's whole sign-off run gives `SIGNOFF FAIL oqs`: 24 checks pass, DRC (578 o
 
 The routed partition of egq-39 is `doc/images/egq39_routed.png` (the final stage's picture) and the routed top of oqs-39 `doc/images/oqs39_routed.png` (`make picture-oqs`); the worst paths are in `runs/oqs-39-worst-setup.txt` and `runs/egq-39-worst-setup.txt` (met, +20.2 ps).
 
-Two probes of slew in the partition's round followed. egq-40 made the drivers of nets over the limit larger, which took 1,868 pins to 503 on the extracted parasitics, but `repair_design` after it buffered 1,520 nets for little gain and the incremental global route of 7,066 nets did not end (`repair_design` stays off). egq-41 split the long single-load nets that stay over the limit by a buffer half way and routed the touched nets from a global route of the nets without wires, keeping the rule nets' guides: routing, LVS, slack and clocks pass, and slew falls to 634 pins at SS (worst 270.0 ps). Both steps are the partition's default since d3ec5ac (`flow/egq/settings_eco.tcl`, the round on four threads as egq-41 ran it), and its whole sign-off gives `SIGNOFF FAIL egq` with 26 checks passing, DRC and LVS among them, electrical open on slew alone, and `record` failing on `runs/signoff.csv`'s release-02 figures (power 95.5 mW, IR drop 0.81%, setup +20.7 ps, hold +8.5 ps at FF, cell area 6,512.2 um2 against 6,167.8 recorded). The top has not been built on egq-41's partition: the top's figures above are oqs-39's, on egq-39's, and main's flow now builds the top on egq-41's.
+Two probes of slew in the partition's round followed. egq-40 made the drivers of nets over the limit larger, which took 1,868 pins to 503 on the extracted parasitics, but `repair_design` after it buffered 1,520 nets for little gain and the incremental global route of 7,066 nets did not end (`repair_design` stays off). egq-41 split the long single-load nets that stay over the limit by a buffer half way and routed the touched nets from a global route of the nets without wires, keeping the rule nets' guides: routing, LVS, slack and clocks pass, and slew falls to 634 pins at SS (worst 270.0 ps). Both steps are the partition's default since d3ec5ac (`flow/egq/settings_eco.tcl`, the round on four threads as egq-41 ran it), and its whole sign-off gives `SIGNOFF FAIL egq` with 26 checks passing, DRC and LVS among them, electrical open on slew alone, and `record` failing on `runs/signoff.csv`'s release-02 figures (power 95.5 mW, IR drop 0.81%, setup +20.7 ps, hold +8.5 ps at FF, cell area 6,512.2 um2 against 6,167.8 recorded). The top's figures in this section are oqs-39's, on egq-39's partition; oqs-40 above builds it on egq-42's, which repeats egq-41.
 
 ### Threshold-voltage swaps after routing (egq-36, oqs-36)
 
@@ -147,7 +176,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, and on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes. Later commits change only the README.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow. Later commits change the top's flow, run records and documents, which the nine steps do not read, apart from `signoff/pending`.
 
 ## Build
 
@@ -192,20 +221,23 @@ The project's own checks (`make own-checks`, which `make signoff` runs after bot
 - An ECO round that keeps the routed wires converges when the database keeps the router's order of wire segments (egq-37), and routes clean once the clock's rule nets are routed again with the touched nets (egq-39, oqs-38, oqs-39).
 - The partition meets setup and hold at every corner: its sign-off's slack check passes (egq-39). The top meets hold at every corner (oqs-39).
 - The top's sign-off reached a verdict in one whole run (oqs-39).
+- Every copy admitted for a ready port with nothing else pending is express, copies of one cell in port order, and a port that is not ready stops being express; the bench holds every copy of every probe cell into an empty queue to 12 cycles, the sixth and later copies of a cell to 8 + max(2, *k* - 1), including a multicast cell sent as `CTRL.EGR_EN` returns with 14 ports backlogged and cells after twelve held credits return together (rtl-07, egq-42, oqs-40).
+- The top meets every clock item of its sign-off again (oqs-40).
 
 
 ## Open
 
 Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, apart from the short core reset, which main has fixed.
 
-- Top setup: -57.2 ps at SS on 11 endpoints, `ing_tag` into the flow-table SRAMs' address, paths that carry eight hold buffers while their hold slack at FF is +52.6 ps (oqs-39; -21.9 ps on 9 in oqs-36 on egq-36's views, -183.7 ps on 364 in oqs-33, -770.0 ps on 870 in release-02). Taking back hold buffers where setup fails and hold has room is the next step.
-- Top clock slew: 66.9 ps at TT on `u_admit.occ[40]/CLK`, 10 of 3,814 clock pins over 60 ps, with the top's tree built on egq-39's views (oqs-39); oqs-36 passed every clock item.
-- Flat timing across both levels: setup -18.2 ps at SS (7 endpoints) and hold -4.6 ps at FF (3 endpoints) (oqs-39 on egq-39).
-- Slew: 1,859 data pins over 80 ps in the partition (egq-39) and 2,478 at the top (oqs-39), nets routed round the SRAM columns. In the partition, the ECO round's optional steps (larger drivers, a buffer half way on long single-load nets) take them to 634 with routing, LVS, slack and clocks passing (egq-41); they are the default since d3ec5ac, and the top has not been built on that partition. The 634 pins left were not analysed.
-- Clock: 744.1 ps of insertion and 134.1 ps of skew across the levels at SS against 600 ps and 100 ps (oqs-39; 738.9 ps and 130.3 ps in oqs-36, 803.7 ps and 146.5 ps in release-02). The partition's tree takes 274.9 ps with its clock cells SLVT (egq-39) against the plan's 250 ps, and the spine's share is over its 330 ps (oqs-21, egq-28).
-- Clock-trunk layers: 294 violations in the partition, most on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30, egq-39); 126 at the top, 326.3 um beyond pin access (oqs-39; 95 and 281.3 um in oqs-36).
+- Top setup: -90.6 ps at SS on 12 endpoints, `ing_tag` into the flow-table SRAMs (oqs-40; -60.1 ps on 19 before the ECO round's hold buffers; -57.2 ps on 11 in oqs-39, whose worst path carried eight hold buffers while its hold slack at FF was +52.6 ps). Taking back hold buffers where setup fails and hold has room is the next step, not yet tried. `ready_level`, placed 410 um east of the reset synchronizer, read -340.6 ps at global route and met setup after routing (oqs-40): its placement is left to chance.
+- Flat timing across both levels: setup -53.6 ps at SS (9 endpoints) and hold -2.3 ps at FF (8 endpoints) (oqs-40 on egq-42).
+- The 12-cycle latency covers the cells that the interface specification names. A cell admitted while copies of an earlier multicast cell still wait can take longer (up to 20 cycles in the model's random search), which no arbiter that sends one cell per cycle avoids. The sixth and later copies of one cell take up to 8 + max(2, *k* - 1) cycles (23 for the sixteenth).
+- Surviving mutants without a better test: `oqs` 9 and 24, `egq` 1 and control 94 (continuous-integration run on 569fb49); the reasons given for `oqs`' two were not proved.
+- Slew: 634 data pins over 80 ps in the partition, with the ECO round's slew steps (egq-41, egq-42), and 2,193 at the top (oqs-40), nets routed round the SRAM columns. The 634 pins left were not analysed, and the slew steps were not run at the top.
+- Clock: 744.7 ps of insertion and 129.9 ps of skew across the levels at SS against 600 ps and 100 ps (oqs-40; 744.1 ps and 134.1 ps in oqs-39, 803.7 ps and 146.5 ps in release-02). The partition's tree takes 277.5 ps with its clock cells SLVT (egq-42) against the plan's 250 ps, and the spine's share is over its 330 ps (oqs-21, egq-28).
+- Clock-trunk layers: 326 violations in the partition, most on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30, egq-42); 100 at the top, 356.8 um beyond pin access (oqs-40; 126 and 326.3 um in oqs-39).
 - The top's outline is 4.28:1 against about 5:1 (design review R23).
 - The partition's views carry only the latest clock-to-output, so hold through the partitions' outputs reads up to 30 ps optimistic at the top (`make check-views`); flat timing covers it.
 - Release 1.0's RTL fails `test=core_reset` with core resets shorter than one `hclk` cycle (bench-02); main fixes it (rtl-04).
-- The top's level check stays open while the partition's own run is not PASS (oqs-39). Not run on oqs-39's top or egq-39's partition: the project's scan shift, four-state and floorplan checks.
+- The top's level check stays open while the partition's own run is not PASS (oqs-40 on egq-42).
 - Release 1.0's top has a clock slew of 259.4 ps at TT on the clock pin of one scan lockup latch; on main the tree stage moves every lockup latch next to a leaf buffer (04e3bbf).
