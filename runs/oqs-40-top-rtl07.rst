@@ -61,7 +61,8 @@ Sign-off
      - every item passes
 
 Every clock item passes, so the pending row ``oqs:clocks`` (oqs-39's clock
-slew at ``u_admit.occ[40]``) is removed. The power check now counts each
+slew at ``u_admit.occ[40]``) is removed; ``signoff run --only clocks`` on the
+same build then passes 16 of 16. The power check now counts each
 partition with the 95.13 mW of egq-42's own run, since that run judged the
 partition GDS of this build.
 

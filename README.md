@@ -53,7 +53,7 @@ egq-42 rebuilt the partition from an empty build folder at 569fb49 and ran its w
 | target | limit | measured |
 |---|---|---|
 | `egq` sign-off | SIGNOFF PASS | `SIGNOFF FAIL egq`: 27 checks pass, DRC, LVS, routing, slack, clocks, IR drop, gate-level simulation and mutants among them; open on electrical (slew); `record` fails because `runs/signoff.csv` holds release-02's figures and no `bench_late_copy_latency_cycles` (egq-42) |
-| `oqs` sign-off | SIGNOFF PASS | `SIGNOFF FAIL oqs`: 25 checks pass, DRC (578 windows, 4,145 s), LVS, routing, IR drop, power, crossings, equivalence, gate-level simulation, bench and mutants among them; open on slack (setup), electrical (slew) and levels (the partition's run is not PASS); `clocks` failed only on the pending row `oqs:clocks`, whose miss is gone and which is removed; `record` fails as in the partition (oqs-40) |
+| `oqs` sign-off | SIGNOFF PASS | `SIGNOFF FAIL oqs`: 25 checks pass, DRC (578 windows, 4,145 s), LVS, routing, IR drop, power, crossings, equivalence, gate-level simulation, bench and mutants among them; open on slack (setup), electrical (slew) and levels (the partition's run is not PASS); `clocks` failed only on the pending row `oqs:clocks`, whose miss is gone, and passes 16 of 16 with the row removed (`signoff run --only clocks` on the same build); `record` fails as in the partition (oqs-40) |
 | empty-queue latency | at most 12 cycles | 12 over every copy of every probe cell into an empty queue, the sixth and later copies of a cell 23 at most against 8 + max(2, *k* - 1); express 10 (`test=latency`, both levels' bench in egq-42 and oqs-40) |
 | bench, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs at the top and 15 of 15 for the partition; 100% of lines and branches; `oqs` 28 of 30 and 20 of 20 (survivors 9 and 24), `egq` 29 of 30 and 19 of 20 (survivors 1 and control 94) (continuous-integration run on 569fb49) |
 | setup and hold, `egq` | met at every corner | setup +20.7 ps at SS, hold +8.5 ps at FF (egq-42) |
@@ -176,7 +176,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow. Later commits change the top's flow, run records and documents, which the nine steps do not read, apart from `signoff/pending`.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow, and on 1cbfd38 (oqs-40's pending rows) in about 27 minutes beside the top's sign-off. Later commits change only the README, run records and pictures.
 
 ## Build
 
