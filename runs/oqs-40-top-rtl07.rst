@@ -76,5 +76,7 @@ of 8 rules, the aspect rule failing at 4.28:1.  ``make check-four-state`` passes
 
 The ECO round's hold repair again puts its buffers on the ``ing_tag`` paths
 into the flow-table SRAMs, which setup needs (-60.1 ps without the round,
--90.6 ps with it). Taking back hold buffers where setup fails and hold has room
+-90.6 ps with it). The worst path, copied from sign-off's report into
+``runs/oqs-40-worst-setup.txt``, carries eight BUFx2 hold buffers of about
+32 ps each, one of them from the round; its hold slack at FF was not read. Taking back hold buffers where setup fails and hold has room
 is still not tried.

@@ -71,7 +71,7 @@ egq-42 rebuilt the partition from an empty build folder at 569fb49 and ran its w
 
 The same build without the top's ECO round (`OQS_ECO=0`, final stage on the first swaps) gave `SIGNOFF FAIL oqs` with 24 checks passing, DRC and LVS among them, setup -60.1 ps on 19 endpoints and hold -8.5 ps at FF on 17: the round closes hold and costs setup 30 ps on the same `ing_tag` paths, where its hold buffers sit. At the top's placement `ready_level` lay 410 um east of the reset synchronizer, and its data input, which reads `reset_sync_n`, read -340.6 ps at global route through a chain of 45 small repeaters; it met setup after routing. `make check-views` fails as before (1,078 earliest values beyond 2 ps at SS), and the four-state check passes on the routed netlists.
 
-The routed partition of egq-42 is `doc/images/egq42_routed.png` and the routed top of oqs-40 `doc/images/oqs40_routed.png` (`make picture-oqs`).
+The routed partition of egq-42 is `doc/images/egq42_routed.png` and the routed top of oqs-40 `doc/images/oqs40_routed.png` (`make picture-oqs`); the top's worst setup path, with its eight hold buffers, is in `runs/oqs-40-worst-setup.txt`.
 
 ### The ECO round on by default (egq-39, egq-41, oqs-39)
 
@@ -237,7 +237,7 @@ Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, 
 - Clock: 744.7 ps of insertion and 129.9 ps of skew across the levels at SS against 600 ps and 100 ps (oqs-40; 744.1 ps and 134.1 ps in oqs-39, 803.7 ps and 146.5 ps in release-02). The partition's tree takes 277.5 ps with its clock cells SLVT (egq-42) against the plan's 250 ps, and the spine's share is over its 330 ps (oqs-21, egq-28).
 - Clock-trunk layers: 326 violations in the partition, most on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30, egq-42); 100 at the top, 356.8 um beyond pin access (oqs-40; 126 and 326.3 um in oqs-39).
 - The top's outline is 4.28:1 against about 5:1 (design review R23).
-- The partition's views carry only the latest clock-to-output, so hold through the partitions' outputs reads up to 30 ps optimistic at the top (`make check-views`); flat timing covers it.
+- The partition's views carry only the latest clock-to-output, so hold through the partitions' outputs reads up to 27.1 ps optimistic at the top (`make check-views`, egq-42; 30.2 ps in release-02); flat timing covers it.
 - Release 1.0's RTL fails `test=core_reset` with core resets shorter than one `hclk` cycle (bench-02); main fixes it (rtl-04).
 - The top's level check stays open while the partition's own run is not PASS (oqs-40 on egq-42).
 - Release 1.0's top has a clock slew of 259.4 ps at TT on the clock pin of one scan lockup latch; on main the tree stage moves every lockup latch next to a leaf buffer (04e3bbf).
