@@ -32,6 +32,10 @@ VISIBLE_AFTER = 4
 GRANT_TO_DECISION = 2
 DECISION_TO_SAMPLE = 4
 
+# an express port granted this many edges or more after it became express
+# misses 12 cycles anyway, so it ranks behind every one that can still meet them
+OVERDUE_AFTER = 6
+
 ADDR_ID = 0x0000
 ADDR_PARAM = 0x0004
 ADDR_CTRL = 0x0008
@@ -179,6 +183,7 @@ class Core:
         self.last_grant = [None] * NUM_PORTS
         self.last_granted_port = NUM_PORTS - 1
         self.express_order = []
+        self.express_since = {}
         self.new_express = []
         self.lead_class = {}
         self.new_leads = {}
@@ -349,9 +354,12 @@ class Core:
         last = self.last_grant[port]
         return last is None or last < edge - 2
 
-    # express ports oldest first, then the plain round robin
+    # timely express ports oldest first, then overdue ones oldest first, then
+    # the plain round robin
     def arbitrate(self, edge):
-        for port in self.express_order:
+        timely = [port for port in self.express_order if edge - self.express_since[port] < OVERDUE_AFTER]
+        overdue = [port for port in self.express_order if port not in timely]
+        for port in timely + overdue:
             if self.eligible(port, edge):
                 return port
         for step in range(1, NUM_PORTS + 1):
@@ -460,6 +468,8 @@ class Core:
         # its cell waits as a plain one
         self.express_order = [port for port in self.express_order if ready[port] and port != granted]
         self.express_order += self.new_express
+        for port in self.new_express:
+            self.express_since[port] = edge
         self.new_express = []
         self.lead_class.update(self.new_leads)
         self.new_leads = {}

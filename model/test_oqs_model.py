@@ -69,34 +69,49 @@ def run_with_packet_mac(limit, packets=4):
 
 
 class ExpressProbe(oqs_model.Core):
-    # Each express copy is kept with the bound that applies to it, or None. A
-    # unicast cell has 12 while every cell since the last edge with no express
-    # port made at most one port express, and the k-th express copy of a
-    # multicast cell has 8 + max(2, k - 1) when no port was express at its edge.
+    # each express copy is kept with the bound that applies to it, or None,
+    # and its rank among the copies of its cell. a unicast cell has 12. the
+    # k-th express copy of a multicast cell admitted while no express port
+    # waited has 8 + max(2, k - 1), and from the sixth copy on the search adds
+    # the grants to ports that became express after the cell and went first
     def __init__(self):
         super().__init__()
         self.express_copies = {}
         self.waiting = {}
-        self.crowded = False
+        self.admitted = {}
+        self.express_grants = []
 
     def admit(self, edge, granted=None):
         word = self.accepted[2] if self.accepted else None
         queued = sum(self.pending)
         waiting = [port for port in self.express_order if port != granted and self.ready(port)]
-        if not waiting:
-            self.crowded = False
         if word is not None:
             self.waiting[word] = waiting
+            self.admitted[word] = edge
         super().admit(edge, granted)
         unicast = sum(self.pending) - queued == 1
-        if len(self.new_express) > 1:
-            self.crowded = True
         for rank, port in enumerate(self.new_express, 1):
             if unicast:
-                bound = None if self.crowded else 12
+                bound = 12
             else:
                 bound = None if waiting else 8 + max(2, rank - 1)
-            self.express_copies[(word, port)] = (unicast, bound)
+            self.express_copies[(word, port)] = (unicast, bound, rank)
+
+    def step(self, edge, offer=None, credit_mask=0):
+        express = [(port, self.express_since[port]) for port in self.express_order]
+        super().step(edge, offer, credit_mask)
+        self.express_grants += [(edge, since) for port, since in express if self.last_grant[port] == edge]
+
+
+def oldest_express_first(core, edge):
+    for port in core.express_order:
+        if core.eligible(port, edge):
+            return port
+    for step in range(1, oqs_model.NUM_PORTS + 1):
+        port = (core.last_granted_port + step) % oqs_model.NUM_PORTS
+        if core.eligible(port, edge):
+            return port
+    return None
 
 
 def round_robin_among_express(core, edge):
@@ -119,8 +134,9 @@ class NoLeads(dict):
 def search_express_latency(seed, trials, rule=None, cycles=120, classes=1, leads=True, multicast=True):
     # with one class every grant sends the oldest cell of its port
     rng = random.Random(seed)
-    found = types.SimpleNamespace(unicast_cells=0, unicast_worst=0, unicast_bounded=0, unicast_bounded_worst=0,
-                                  multicast_copies=0, multicast_worst=0, multicast_bounded=0, over_bound=None)
+    found = types.SimpleNamespace(unicast_cells=0, unicast_worst=0, multicast_copies=0, multicast_worst=0,
+                                  multicast_bounded=0, first_five_worst=0, later_copies=0, later_passed=0,
+                                  over_bound=None)
     for _ in range(trials):
         core = ExpressProbe()
         if rule is not None:
@@ -159,7 +175,7 @@ def search_express_latency(seed, trials, rule=None, cycles=120, classes=1, leads
         for cycle, port, _, word in core.sent:
             if (word, port) not in core.express_copies:
                 continue
-            unicast, bound = core.express_copies[(word, port)]
+            unicast, bound, rank = core.express_copies[(word, port)]
             latency = cycle - word
             if unicast:
                 found.unicast_cells += 1
@@ -169,11 +185,17 @@ def search_express_latency(seed, trials, rule=None, cycles=120, classes=1, leads
                 found.multicast_worst = max(found.multicast_worst, latency)
             if bound is None:
                 continue
-            if unicast:
-                found.unicast_bounded += 1
-                found.unicast_bounded_worst = max(found.unicast_bounded_worst, latency)
-            else:
+            if not unicast:
                 found.multicast_bounded += 1
+                if rank <= 5:
+                    found.first_five_worst = max(found.first_five_worst, latency)
+                else:
+                    granted = cycle - oqs_model.DECISION_TO_SAMPLE - oqs_model.GRANT_TO_DECISION
+                    admitted = core.admitted[word]
+                    passed = sum(1 for grant, since in core.express_grants if since > admitted and grant < granted)
+                    bound += passed
+                    found.later_copies += 1
+                    found.later_passed += int(passed > 0)
             if found.over_bound is None or latency - bound > found.over_bound:
                 found.over_bound = latency - bound
     return found
@@ -287,7 +309,7 @@ class ExpressGrant(unittest.TestCase):
         last = {}
         for cycle, port, _, _ in sent:
             last[port] = cycle
-        self.assertTrue(all(last[port] > 500 for port in range(1, 16)))
+        self.assertTrue(all(last[port] > 450 for port in range(1, 16)))
 
     def test_second_cell_in_queue_is_not_express(self):
         # the cell of cycle 62 finds the cell of cycle 61 still pending
@@ -413,6 +435,34 @@ class ExpressGrant(unittest.TestCase):
         self.assertEqual(latency[1], bounds[1])
         self.assertTrue(all(latency[port] <= bounds[port] for port in range(16)))
 
+    def test_unicast_passes_the_overdue_copies_of_a_broadcast(self):
+        # the unicast cell is admitted at the edge of the grant to port 0 for
+        # the first copy, so it makes port 0 express again and waits out the
+        # spacing. at E0 + 7 the copies for ports 5 to 15 are overdue and it is
+        # granted first (23 cycles behind all of them in age order). each of
+        # those copies, the k-th, takes 8 + (k - 1) + 1 cycles
+        lines = ["W 1004 %08x" % flow_entry(0xFFFF, 1), "W 1008 %08x" % flow_entry(1, 0)]
+        lines += ["I 0 %08x 00000000" % port_tag(1), "I 1 %08x 00000001" % port_tag(2), "R 1"]
+        sent, _ = simulate(lines)
+        unicast = [cycle - word for cycle, port, _, word in sent if word == 1]
+        copies = {port: cycle - word for cycle, port, _, word in sent if word == 0}
+        self.assertEqual(unicast, [12])
+        self.assertEqual([copies[port] for port in range(16)], [8 + port + int(port >= 5) for port in range(16)])
+
+    def test_unicast_after_a_multicast_to_other_ports(self):
+        # a cell for port 0 one to three cycles after a cell for 6, 10 or 15
+        # other ports is younger than every copy, and goes first once they
+        # have waited six edges
+        found = {}
+        for copies in (6, 10, 15):
+            for delay in (1, 2, 3):
+                lines = ["W 1004 %08x" % flow_entry(((1 << copies) - 1) << 1, 0), "W 1008 %08x" % flow_entry(1, 0)]
+                lines += ["I 0 %08x 00000000" % port_tag(1), "I %d %08x %08x" % (delay, port_tag(2), delay), "R 3"]
+                sent, _ = simulate(lines)
+                found[(copies, delay)] = [cycle - word for cycle, port, _, word in sent if port == 0]
+        self.assertLessEqual(max(cycles for latency in found.values() for cycles in latency), 12, found)
+        self.assertEqual(found, {key: [13 - key[1]] for key in found})
+
     def test_unicast_behind_two_waiting_express_ports(self):
         # the second cells for ports 0 and 1 and the third for port 0 make their
         # ports express while the spacing holds them. the cell of 5 for port 3
@@ -424,7 +474,7 @@ class ExpressGrant(unittest.TestCase):
         core = ExpressProbe()
         sent = core.run(oqs_model.parse_stimulus(lines, "test"))
         self.assertEqual(core.waiting[5], [1, 0])
-        self.assertEqual(core.express_copies[(5, 3)], (True, 12))
+        self.assertEqual(core.express_copies[(5, 3)], (True, 12, 1))
         self.assertEqual([(port, cycle - word) for cycle, port, _, word in sent if word == 5], [(3, 10)])
 
     def test_random_search_finds_no_express_cell_above_twelve(self):
@@ -438,14 +488,19 @@ class ExpressGrant(unittest.TestCase):
         self.assertGreater(found.unicast_worst, 12)
 
     def test_random_search_with_multicast_keeps_each_bound(self):
-        # a unicast cell behind express copies of an earlier multicast cell has
-        # no bound of 12, and the search does find such cells above it
         found = search_express_latency(seed=1, trials=200)
-        self.assertGreater(found.unicast_bounded, 2000)
+        self.assertGreater(found.unicast_cells, 2000)
         self.assertGreater(found.multicast_bounded, 2000)
-        self.assertLessEqual(found.unicast_bounded_worst, 12)
+        self.assertLessEqual(found.unicast_worst, 12)
+        self.assertLessEqual(found.first_five_worst, 12)
         self.assertEqual(found.over_bound, 0)
+        self.assertGreater(found.later_passed, 100)
+
+        # with age order alone, waiting copies of an earlier multicast cell hold
+        # a unicast cell past 12 cycles
+        found = search_express_latency(seed=1, trials=200, rule=oldest_express_first)
         self.assertGreater(found.unicast_worst, 12)
+        self.assertGreater(found.over_bound, 0)
 
         found = search_express_latency(seed=1, trials=200, rule=round_robin_among_express)
         self.assertGreater(found.over_bound, 0)
@@ -454,11 +509,11 @@ class ExpressGrant(unittest.TestCase):
         # port cells in four classes; without lead grants the search finds
         # express cells sent after a later class
         found = search_express_latency(seed=2, trials=200, classes=4)
-        self.assertGreater(found.unicast_bounded, 2000)
-        self.assertLessEqual(found.unicast_bounded_worst, 12)
+        self.assertGreater(found.unicast_cells, 2000)
+        self.assertLessEqual(found.unicast_worst, 12)
         self.assertLessEqual(found.over_bound, 0)
         found = search_express_latency(seed=2, trials=200, classes=4, leads=False)
-        self.assertGreater(found.unicast_bounded_worst, 12)
+        self.assertGreater(found.unicast_worst, 12)
         self.assertGreater(found.over_bound, 0)
 
     def test_express_grant_sends_the_express_cell_before_a_later_class(self):

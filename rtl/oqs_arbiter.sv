@@ -23,6 +23,8 @@ module oqs_arbiter
   logic [NUM_PORTS-1:0]      granted_2;
   logic [NUM_PORTS-1:0]      after_last;
   logic [NUM_PORTS-1:0]      express;
+  logic [NUM_PORTS-1:0][2:0] express_wait;
+  logic [NUM_PORTS-1:0]      overdue;
 
   logic [NUM_PORTS-1:0]      pending_any;
   logic [NUM_PORTS-1:0]      credit_ok;
@@ -37,6 +39,7 @@ module oqs_arbiter
   logic [NUM_PORTS-1:0]      arrival;
   logic [NUM_PORTS-1:0]      express_now;
   logic [NUM_PORTS-1:0]      express_eligible;
+  logic [NUM_PORTS-1:0]      express_timely;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
   logic [NUM_PORTS-1:0]      express_blocked;
   logic [NUM_PORTS-1:0]      arrival_below;
@@ -145,16 +148,29 @@ module oqs_arbiter
     assign ahead[low][low] = 1'b0;
   end
 
-  // The oldest eligible express port is granted. A port that becomes express in
-  // this cycle is younger than every port already express, and than the
-  // lower-numbered ports that become express with it, before its pair bits are
-  // written.
-  assign arrival_below = prefix_or(express_eligible & arrival) << 1;
-
+  // An express port that has waited five cycles since its arrival can no
+  // longer be granted within 12 cycles of its cell's acceptance, so it ranks
+  // behind every express port that still can. Among ports of one rank the
+  // oldest eligible one is granted. A port that becomes express in this cycle
+  // is younger than every port already express, and than the lower-numbered
+  // ports that become express with it, before its pair bits are written.
   always_comb begin
     for (int q = 0; q < NUM_PORTS; q++)
-      express_blocked[q] = arrival[q] ? (|(express_eligible & express)) | arrival_below[q]
-                                      : |(express_eligible & express & ahead[q]);
+      overdue[q] = express[q] & (express_wait[q] == 3'd5);
+  end
+
+  assign express_timely = express_eligible & ~overdue;
+  assign arrival_below  = prefix_or(express_eligible & arrival) << 1;
+
+  always_comb begin
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      if (arrival[q])
+        express_blocked[q] = (|(express_timely & express)) | arrival_below[q];
+      else if (overdue[q])
+        express_blocked[q] = (|express_timely) | (|(express_eligible & overdue & ahead[q]));
+      else
+        express_blocked[q] = |(express_timely & express & ahead[q]);
+    end
   end
 
   // express and plain choice side by side, express first
@@ -171,10 +187,15 @@ module oqs_arbiter
         granted_2[q]  <= 1'b0;
         after_last[q] <= 1'b0;
         express[q]    <= 1'b0;
+        express_wait[q] <= '0;
       end else begin
         granted_1[q] <= grant[q];
         granted_2[q] <= granted_1[q];
         express[q]   <= express_now[q] & ready[q] & ~grant[q];
+        if (arrival[q])
+          express_wait[q] <= 3'd1;
+        else if (express_wait[q] != 3'd5)
+          express_wait[q] <= express_wait[q] + 3'd1;
         if (grant != '0)
           after_last[q] <= below_grant[q];
       end

@@ -1783,6 +1783,21 @@ module oqs_tb;
     end
   endfunction
 
+  // express rank: ports not overdue first, then the oldest
+  function automatic bit ranks_ahead(input int age, input bit overdue, input int other_age, input bit other_overdue);
+    if (overdue != other_overdue)
+      return !overdue;
+    return age < other_age;
+  endfunction
+
+  function automatic string express_state(input int age, input bit overdue);
+    string text;
+    text = $sformatf("express since cycle %0d", age / 16);
+    if (overdue)
+      text = {text, " and overdue"};
+    return text;
+  endfunction
+
   // arbiter replay (R1, R8); a port is ready for sure, perhaps, or not at all
   function automatic void replay_arbiter(input bit idle_probes);
     int pending_in [16];
@@ -1798,22 +1813,24 @@ module oqs_tb;
     int express_rank [16];
     int express_spacing [16];
     int express_ahead [16];
+    int express_later [16];
     bit express_unicast [16];
     bit express_multicast [16];
+    bit overdue [16];
     int copy_rank [int];
     int copy_state [int];
-    bit several;
-    int own_judged, own_unjudged, left_express, unicast_judged, multicast_judged, order_unjudged;
+    int copy_later [int];
+    int own_judged, own_unjudged, left_express, unicast_judged, multicast_judged, order_unjudged, overdue_granted;
     int probe_judged, probe_late, probe_unjudged, probe_left, probe_full, figure_late;
     int last;
     last = 15;
-    several = 1'b0;
     own_judged = 0;
     own_unjudged = 0;
     left_express = 0;
     unicast_judged = 0;
     multicast_judged = 0;
     order_unjudged = 0;
+    overdue_granted = 0;
     for (int q = 0; q < 16; q++) begin
       express[q] = EXPRESS_NONE;
       express_age[q] = 0;
@@ -1874,8 +1891,6 @@ module oqs_tb;
       for (int q = 0; q < 16; q++)
         if (express[q] != EXPRESS_NONE)
           quiet = 1'b0;
-      if (quiet)
-        several = 1'b0;
 
       // every copy admitted for a ready port with nothing else pending makes the
       // port express, after the grant of its edge; copies of one cell by port number
@@ -1895,16 +1910,19 @@ module oqs_tb;
               express_rank[q] = arrivals;
               express_spacing[q] = max_of(0, last_grant[q] + 3 - at);
               express_ahead[q] = 0;
-              express_unicast[q] = unicast && !several;
+              express_later[q] = 0;
+              express_unicast[q] = unicast;
               express_multicast[q] = !unicast && quiet;
               copy_rank[id * 16 + q] = arrivals;
               copy_state[id * 16 + q] = ready_sure[q] ? COPY_KEPT : COPY_DOUBT;
             end
             pending_in[q]++;
           end
-        if (arrivals > 1)
-          several = 1'b1;
       end
+
+      // overdue from the sixth grant edge after the port became express
+      for (int q = 0; q < 16; q++)
+        overdue[q] = express[q] != EXPRESS_NONE && at - express_age[q] / 16 >= 6;
 
       sure = '0;
       maybe = '0;
@@ -1918,24 +1936,29 @@ module oqs_tb;
       grant = log_grant[at];
       doubt = 1'b0;
       if (grant >= 0) begin
+        string granted_as;
         if (!maybe[grant]) begin
           fail($sformatf("cycle %0d: port %0d granted while not eligible (pending %0d, outstanding %0d, last grant %0d)",
                          at, grant, pending_in[grant] - granted[grant], granted[grant] - credit_maybe[grant], last_grant[grant]));
           return;
         end
 
-        // express ports go first, the oldest of them
+        // express ports go first, by rank
+        granted_as = "";
+        if (express[grant] != EXPRESS_NONE)
+          granted_as = {" (", express_state(express_age[grant], overdue[grant]), ")"};
         for (int q = 0; q < 16; q++) begin
-          bit older;
+          bit ahead;
           if (q == grant || express[q] == EXPRESS_NONE || !maybe[q])
             continue;
-          older = express[grant] == EXPRESS_NONE || express_age[q] < express_age[grant];
-          if (express[q] == EXPRESS_SURE && sure[q] && older) begin
-            fail($sformatf("cycle %0d: port %0d granted while port %0d, express since cycle %0d, was eligible",
-                           at, grant, q, express_age[q] / 16));
+          ahead = express[grant] == EXPRESS_NONE
+               || ranks_ahead(express_age[q], overdue[q], express_age[grant], overdue[grant]);
+          if (express[q] == EXPRESS_SURE && sure[q] && ahead) begin
+            fail($sformatf("cycle %0d: port %0d%s granted while port %0d, %s, was eligible",
+                           at, grant, granted_as, q, express_state(express_age[q], overdue[q])));
             return;
           end
-          if (older || express[grant] == EXPRESS_MAYBE)
+          if (ahead || express[grant] == EXPRESS_MAYBE)
             doubt = 1'b1;
         end
 
@@ -1957,16 +1980,19 @@ module oqs_tb;
           order_unjudged++;
 
         // own bound of an express copy whose port stayed ready: 8 cycles, its
-        // spacing and the older express ports granted ahead of it
+        // spacing and the express ports of higher rank granted ahead of it
         if (express[grant] != EXPRESS_NONE) begin
-          int id, latency, rank;
+          int id, latency, rank, bound;
           id = express_cell[grant];
           rank = express_rank[grant];
           latency = cell_exit[id][grant] - cell_cycle[id];
+          copy_later[id * 16 + grant] = express_later[grant];
+          if (overdue[grant])
+            overdue_granted++;
           if (express[grant] == EXPRESS_SURE && copy_state[id * 16 + grant] == COPY_KEPT) begin
             own_judged++;
             if (latency > 8 + express_spacing[grant] + express_ahead[grant]) begin
-              fail($sformatf("express cell %0d left port %0d after %0d cycles, over %0d (spacing %0d, %0d older express ports granted ahead)",
+              fail($sformatf("express cell %0d left port %0d after %0d cycles, over %0d (spacing %0d, %0d express ports of higher rank granted ahead)",
                              id, grant, latency, 8 + express_spacing[grant] + express_ahead[grant],
                              express_spacing[grant], express_ahead[grant]));
               return;
@@ -1974,24 +2000,33 @@ module oqs_tb;
             if (express_unicast[grant]) begin
               unicast_judged++;
               if (latency > 12) begin
-                fail($sformatf("unicast express cell %0d left port %0d after %0d cycles, over 12, with no cell since the last quiet edge making two ports express",
-                               id, grant, latency));
+                fail($sformatf("unicast express cell %0d left port %0d after %0d cycles, over 12", id, grant, latency));
                 return;
               end
             end
             if (express_multicast[grant]) begin
               multicast_judged++;
-              if (latency > 8 + max_of(2, rank - 1)) begin
-                fail($sformatf("express copy %0d of multicast cell %0d, admitted with no port express, left port %0d after %0d cycles, over %0d",
-                               rank, id, grant, latency, 8 + max_of(2, rank - 1)));
+              bound = 8 + max_of(2, rank - 1);
+              if (rank >= 6)
+                bound += express_later[grant];
+              if (latency > bound) begin
+                fail($sformatf("express copy %0d of multicast cell %0d, admitted with no port express, left port %0d after %0d cycles, over %0d (%0d grants to ports that became express later)",
+                               rank, id, grant, latency, bound, express_later[grant]));
                 return;
               end
             end
           end else
             own_unjudged++;
-          for (int q = 0; q < 16; q++)
-            if (q != grant && express[q] != EXPRESS_NONE && express_age[grant] < express_age[q])
+
+          // what this grant costs the express ports still waiting
+          for (int q = 0; q < 16; q++) begin
+            if (q == grant || express[q] == EXPRESS_NONE)
+              continue;
+            if (ranks_ahead(express_age[grant], overdue[grant], express_age[q], overdue[q]))
               express_ahead[q]++;
+            if (express_age[grant] / 16 > express_age[q] / 16)
+              express_later[q]++;
+          end
         end
         express[grant] = EXPRESS_NONE;
         granted[grant]++;
@@ -2017,8 +2052,8 @@ module oqs_tb;
       end
     end
 
-    $display("express copies: %0d held to their own bound, %0d unicast to 12 cycles, %0d multicast to 8 + max(2, k - 1), %0d unjudged with ready unknown, %0d stopped being express; %0d grant orders unjudged",
-             own_judged, unicast_judged, multicast_judged, own_unjudged, left_express, order_unjudged);
+    $display("express copies: %0d held to their own bound, %0d unicast to 12 cycles, %0d multicast to 8 + max(2, k - 1) + j, %0d unjudged with ready unknown, %0d stopped being express, %0d granted overdue; %0d grant orders unjudged",
+             own_judged, unicast_judged, multicast_judged, own_unjudged, left_express, overdue_granted, order_unjudged);
 
     // empty-queue latency over every copy of every probe cell
     probe_judged = 0;
@@ -2031,12 +2066,13 @@ module oqs_tb;
       if (!cell_probe[id])
         continue;
       for (int q = 0; q < 16; q++) begin
-        int key, latency, rank;
+        int key, latency, rank, later;
         if (cell_exit[id][q] < 0)
           continue;
         key = id * 16 + q;
         latency = cell_exit[id][q] - cell_cycle[id];
         rank = copy_rank.exists(key) ? copy_rank[key] : 0;
+        later = copy_later.exists(key) ? copy_later[key] : 0;
         if (verbose)
           $display("probe cell %0d port %0d: latency %0d, express copy %0d, state %0d", id, q, latency, rank,
                    copy_state.exists(key) ? copy_state[key] : 0);
@@ -2056,13 +2092,14 @@ module oqs_tb;
           probe_left++;
           continue;
         end
-        // the sixth and later express copies of one cell wait for the lower ones
+        // the sixth and later express copies of one cell wait for the lower
+        // ones, and once overdue for the ports that became express later
         if (rank >= 6) begin
           probe_late++;
           figure_late = max_of(figure_late, latency);
-          if (latency > 8 + max_of(2, rank - 1)) begin
-            fail($sformatf("cell %0d into the empty queue of port %0d, its express copy %0d, took %0d cycles, over %0d",
-                           id, q, rank, latency, 8 + max_of(2, rank - 1)));
+          if (latency > 8 + max_of(2, rank - 1) + later) begin
+            fail($sformatf("cell %0d into the empty queue of port %0d, its express copy %0d, took %0d cycles, over %0d (%0d grants to ports that became express later)",
+                           id, q, rank, latency, 8 + max_of(2, rank - 1) + later, later));
             return;
           end
           continue;
@@ -2078,7 +2115,7 @@ module oqs_tb;
           figure_express = max_of(figure_express, latency);
       end
     end
-    $display("empty-queue probes: %0d copies held to 12 cycles, %0d later copies to 8 + max(2, k - 1), %0d unjudged with ready unknown, %0d whose port stopped being ready, %0d into queues not empty",
+    $display("empty-queue probes: %0d copies held to 12 cycles, %0d later copies to 8 + max(2, k - 1) + j, %0d unjudged with ready unknown, %0d whose port stopped being ready, %0d into queues not empty",
              probe_judged, probe_late, probe_unjudged, probe_left, probe_full);
     if (probe_late > 0)
       figure_late_copy = max_of(figure_late_copy, figure_late);
@@ -2293,6 +2330,8 @@ module oqs_tb;
   endtask
 
   task automatic test_latency();
+    logic [15:0] spread_dest [4] = '{16'h0FC0, 16'hE07F, 16'hFFF7, 16'hFFFF};
+    int spread_target [4] = '{5, 12, 3, 0};
     mac_normal();
     for (int q = 0; q < port_count; q++)
       mac_delay[q] = 2;
@@ -2305,6 +2344,8 @@ module oqs_tb;
         flow_write(unicast_flow(q, 1 + c), 16'h1 << q, c);
     for (int c = 0; c < num_classes; c++)
       flow_write(multicast_flow(3 + c), 16'hC000, c);
+    foreach (spread_dest[index])
+      flow_write(multicast_flow(11 + index), spread_dest[index], 1);
 
     // idle core
     run_probes();
@@ -2378,6 +2419,27 @@ module oqs_tb;
         push_flow_packet(0, unicast_flow(target, 0), 1, PROBE_EMPTY);
         wait_sent();
         drain(24);
+      end
+
+    // a unicast cell into an empty queue one to three cycles after a multicast
+    // cell for 6, 10 or 15 other ports, or for all 16 with the unicast cell for
+    // port 0, whose copy is granted first
+    foreach (spread_dest[index])
+      for (int delay = 1; delay <= 3; delay++) begin
+        int first;
+        while (slot_expected != 1)
+          @(negedge core_clk);
+        first = cell_count;
+        push_flow_packet(4, multicast_flow(11 + index), 1, PROBE_EMPTY);
+        push_flow_packet(4 + delay, unicast_flow(spread_target[index], 0), 1, PROBE_EMPTY);
+        wait_sent();
+        wait_cycles(12);
+        drain(24);
+        if (cell_count != first + 2 || cell_cycle[first + 1] != cell_cycle[first] + delay)
+          fail($sformatf("bench: the unicast cell for port %0d was not accepted %0d cycles after the multicast cell",
+                         spread_target[index], delay));
+        judge_case($sformatf("port %0d, accepted at E0 + %0d of a cell for ports %h", spread_target[index], delay, spread_dest[index]),
+                   first + 1, -1, 0);
       end
 
     // R8: ports 1 to 3 backlogged

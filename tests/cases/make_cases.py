@@ -212,14 +212,16 @@ def make_latency():
     case.credit(240, ports(6))
 
     case.comment("""
-        ports 1 to 15 but 6 backlogged by 20 multicast cells from cycle 272 on,
-        of which only the first finds the ports idle and makes them express (out
-        in port order at 280 to 293): a unicast for the empty queue of port 0 is
-        granted first and leaves 8
-        cycles after it is accepted (300, 320, 340), or 9 or 10 where the
-        three-cycle spacing of port 0 holds it (322, 301, 341). The cell of 342
-        finds the one of 341 still pending, so it is not express and waits its
-        round-robin turn""")
+        ports 1 to 15 but 6 backlogged by 20 multicast cells from cycle 272 on.
+        The first finds the ports idle and makes them express, and its copies
+        for ports 1 to 5 leave at 280 to 284. The copy of the second for port 1
+        is admitted at the edge that grants the first, so it makes port 1
+        express again and leaves at 285, ahead of the copies for ports 7 to 15,
+        which are overdue by then and leave at 286 to 294. A unicast for the
+        empty queue of port 0 is granted first and leaves 8 cycles after it is
+        accepted (300, 320, 340), or 9 or 10 where the three-cycle spacing of
+        port 0 holds it (322, 301, 341). The cell of 342 finds the one of 341
+        still pending, so it is not express and waits its round-robin turn""")
     backlog = [cycle for cycle in range(272, 296) if cycle % FRAME != MANAGEMENT][:20]
     for index, cycle in enumerate(backlog):
         case.cell(cycle, port_tag(0x00A, 64), word(2, cycle % FRAME, 0x10 + index))
