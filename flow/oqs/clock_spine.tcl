@@ -457,6 +457,21 @@ utl::info FLW 938 "$moved stray registers moved to a nearer buffer, $twins twin 
 
 hang_on_leaves $srams core_clk
 
+# Each SRAM's own buffer goes beside the SRAM's clock pin. Left at its parent,
+# it drove up to 60 um of wire into the 25 fF pin, which put the flow tables'
+# clock 50 ps late at FF and called for hold buffers on the ingress tag.
+foreach iterm $srams {
+  set twin [[ord::get_db_block] findInst "clkbuf_sram_[[$iterm getInst] getName]"]
+  set box [$iterm getBBox]
+  set outline [[$iterm getInst] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMax]} {
+    $twin setLocation [expr {[$outline xMin] - [[$twin getMaster] getWidth] - 2000}] $y
+  } else {
+    $twin setLocation [expr {[$outline xMax] + 2000}] $y
+  }
+}
+
 # The tree builder moves a drop towards its leaves, which would leave a long
 # stub on the spine, so each drop goes back to its tap.
 foreach name [dict keys $branches] {

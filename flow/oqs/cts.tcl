@@ -53,6 +53,10 @@ repair_design -slew_margin $oqs_slew_margin -cap_margin $oqs_slew_margin
 # setup, hold and setup again, with the iterations capped as in placement
 repair_timing -setup -setup_margin $oqs_setup_margin -repair_tns 100 \
   -max_iterations $oqs_repair_iterations
+# Hold is repaired first where setup allows, so that the buffers for the
+# near flow-table SRAMs go on their own branches of the ingress tag and not on
+# the stem that the far ones share; only what is left may cost setup.
+repair_timing -hold -hold_margin $oqs_hold_margin
 repair_timing -hold -hold_margin $oqs_hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin $oqs_setup_margin -repair_tns 100 \
   -max_iterations $oqs_repair_iterations

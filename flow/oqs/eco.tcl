@@ -68,6 +68,10 @@ if {$oqs_eco_split_cell ne ""} {
 if {$oqs_eco_slew_repair} {
   repair_design -slew_margin $oqs_eco_slew_margin -cap_margin $oqs_eco_cap_margin
 }
+# Hold is repaired first where setup allows, so that the buffers for the
+# near flow-table SRAMs go on their own branches of the ingress tag and not on
+# the stem that the far ones share; only what is left may cost setup.
+repair_timing -hold -hold_margin $oqs_eco_hold_margin
 repair_timing -hold -hold_margin $oqs_eco_hold_margin -allow_setup_violations
 eco_report "after repair, changed nets estimated" $summary
 

@@ -30,6 +30,10 @@ repair_design -slew_margin $oqs_slew_margin -cap_margin $oqs_slew_margin
 # The tree stage's last setup pass may remove hold buffers (1,262 buffers in
 # oqs-27, which left FF hold at -118.1 ps on its estimate), so hold is repaired
 # again after the slew pass, to the tree stage's margin.
+# Hold is repaired first where setup allows, so that the buffers for the
+# near flow-table SRAMs go on their own branches of the ingress tag and not on
+# the stem that the far ones share; only what is left may cost setup.
+repair_timing -hold -hold_margin $oqs_hold_margin
 repair_timing -hold -hold_margin $oqs_hold_margin -allow_setup_violations
 
 # trunk pins clear of strap crossings
