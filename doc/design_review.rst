@@ -281,12 +281,15 @@ specification already gave the right outcome, and only its wording was made exac
        case. A port that is not ready stops being express, so ports held by
        credit do not gather ahead of a later express cell (18 cycles when they
        did), and multicast copies no longer wait for round robin behind
-       backlogged ports (22 cycles when they did). The bound of 12 then holds
-       for a unicast cell while only the express cells already waiting (at most
-       two) and the port's own spacing go ahead, and for the first five copies
-       of a multicast cell admitted with no port express; the *k*-th copy meets
-       8 + max(2, *k* - 1). With 15 ports backlogged the cell takes 8 to 10
-       cycles. A later cell of another class for the same port could still be
+       backlogged ports (22 cycles when they did). An express port that can no
+       longer be sampled within 12 cycles (overdue) goes behind every express
+       port that still can, since in age order alone a unicast cell admitted
+       one cycle after a cell for all 16 ports waited for 15 copies (23
+       cycles). The bound of 12 then holds for every unicast cell into an empty
+       queue and for the first five copies of a multicast cell admitted with no
+       port express; the *k*-th copy meets 8 + max(2, *k* - 1) + *j*, *j*
+       counting later express ports granted ahead of it. With 15 ports
+       backlogged the cell takes 8 to 10 cycles. A later cell of another class for the same port could still be
        sent on the express grant by DWRR, which left the express cell to a
        plain grant (26 cycles in the model). The grant that follows a cell admitted into a port
        with nothing else pending now sends that cell (lead grant), and an
@@ -298,15 +301,18 @@ specification already gave the right outcome, and only its wording was made exac
        a multicast copy; ``FIGURE empty_queue_latency_cycles`` over every copy
        of every probe cell into an empty queue, with multicast probes into a
        backlog, a multicast cell after ``CTRL.EGR_EN`` returns with 14 ports
-       backlogged, and probes after twelve ports held by credit get their
-       credits back together), the lead-cell check of every run's DWRR replay, the
+       backlogged, probes after twelve ports held by credit get their
+       credits back together, and unicast cells one to three cycles after a
+       cell for 6 to 16 other ports), the lead-cell check of every run's DWRR replay, the
        lead-grant and express-latency checks of every run, case ``latency``
        (age-order group), express and lead tests and random search of the model
      - passes, bench of commit a6699b7 (``express_latency_cycles`` 10, the
        class case included), case ``latency`` and model tests; the checks of
        every run pass on the same RTL (bench-01). With copies and ports that
        are not ready handled as above: ``empty_queue_latency_cycles`` 12 and
-       ``express_latency_cycles`` 10 (rtl-07)
+       ``express_latency_cycles`` 10 (rtl-07); with overdue ports behind:
+       ``empty_queue_latency_cycles`` 12, ``late_copy_latency_cycles`` 24 and
+       ``express_latency_cycles`` 10 (rtl-08)
 
 Review of the changed floorplan, clock and power plan
 -----------------------------------------------------

@@ -349,11 +349,15 @@ cell then waits as that of a plain port, so a port held by credit, ``gr_hold`` o
 ``CTRL.EGR_EN`` keeps no place ahead of ports that become express later. A grant at
 E1 to a port that becomes express at E1 does not end its express state. Its age as
 an express port counts from E1, and of ports that become express at the same edge
-the lower-numbered one is the older.
+the lower-numbered one is the older. An express port that has not been granted by
+E1 + 5 is overdue from the cycle that begins at E1 + 5, because a grant registered at
+E1 + 6 or later is sampled more than 12 cycles after E0.
 
 In every cycle in which a port is eligible exactly one port is granted. If an
 express port is eligible, the grant goes to the eligible express port that became
-express first. If no express port is eligible, the grant goes to the first
+express first among those that are not overdue, and to the overdue one that
+became express first when every eligible express port is overdue. If no express
+port is eligible, the grant goes to the first
 eligible port after the last granted port, in increasing order with wrap-around
 (port 0 first after reset). Every grant moves the last granted port, express
 grants included.
@@ -365,38 +369,37 @@ and so does a cell of its own port granted in the two cycles before its own coul
 be (the three-cycle spacing).
 
 An express port is granted ahead of every port that is not express, however many
-are backlogged, and ahead of every port that became express after it. An express
-cell is always its port's lead cell (`Queues and scheduling`_), so the express
-grant sends it, even when the decision already sees a later cell of another class
-for the port.
+are backlogged. A port that is not overdue is granted ahead of every overdue port,
+and ahead of every port that became express after it. An express cell is always
+its port's lead cell (`Queues and scheduling`_), so the express grant sends it,
+even when the decision already sees a later cell of another class for the port.
 
 The latency rule covers a cell into an empty queue, which is a unicast cell or
 multicast copy admitted for a port that has no other cell pending and is ready,
-and whose port stays ready until its grant. Such a cell is sampled by the MAC at
-most 8 + *s* + *a* cycles after E0. Here *s* (0 to 2) is the spacing of its own
-port, and *a* counts the older express ports granted ahead of it: those waiting
-when it made its port express, and the lower-numbered copies of its own cell. The
-two terms overlap, because an older port granted while the cell waits out its
-spacing does not delay it.
+and whose port stays ready until its grant. Until it is overdue, such a cell is
+sampled by the MAC at most 8 + *s* + *a* cycles after E0. Here *s* (0 to 2) is
+the spacing of its own port, and *a* counts the express ports granted ahead of
+it: the older ports that are not overdue, and the lower-numbered copies of its
+own cell. The two terms overlap, because a port granted while the cell waits out
+its spacing does not delay it.
 
-A unicast cell into an empty queue is sampled within 12 cycles when every cell
-admitted since the last edge at which no port was express has made at most one
-port express. At most two express ports are then waiting, so *a* is at most 2.
-For a multicast cell admitted at an edge at which no port was express, its *k*-th
-express copy in port order is sampled within 8 + max(2, *k* - 1) cycles, so the
-first five copies are sampled within 12 cycles, the sixth within 13 and the
-sixteenth within 23.
-
-Outside these cases, while express copies of an earlier multicast cell still wait,
-an express cell can wait behind up to 15 older express ports. No arbiter that
-sends one cell per cycle avoids this. A cell for all 16 ports needs 16 egress
-cycles, its *k*-th copy meets 8 + max(2, *k* - 1) only when the copies are granted
-in consecutive cycles, and a unicast cell admitted for a port that has just been
-served then waits for the copies not yet granted.
+A unicast cell into an empty queue is sampled within 12 cycles, whatever cells
+were admitted before it. Its spacing has ended by E1 + 3, and every port that
+became express before E1 is overdue from E1 + 5, so the cell is granted at E1 + 5
+at the latest. For a multicast cell admitted at an edge at which no port is
+express, its first five express copies in port order are sampled within
+8 + max(2, *k* - 1) cycles for the *k*-th copy, which is 12 cycles at most. Its
+sixth and later copies are overdue before their grant and are sampled within
+8 + max(2, *k* - 1) + *j* cycles, where *j* counts the ports that became express
+after E1 and were granted before the copy. With no later cell into an empty
+queue *j* is 0, and the sixteenth copy is sampled within 23 cycles. The copies of
+a multicast cell admitted while other express ports wait meet 8 + *s* + *a* and
+can take more than 12 cycles.
 
 With the other 15 ports backlogged and no other express cell an express cell
-takes 8 to 10 cycles. While express cells arrive in every cycle, ports that are
-not express get no grant.
+takes 8 to 10 cycles. While cells into empty queues arrive in every cycle, ports
+that are not express get no grant and overdue ports get none either, so *j* has
+no bound.
 
 Packets must not exceed the longest packet of `Parameters`_. The egress MAC's room
 for port *q* must then be at least 17 x ``NUM_CLASSES`` x 23 + 1 cells (1,565 at
@@ -602,7 +605,8 @@ Where requests meet
    * - express and plain ports in one cycle
      - an eligible express port is granted first
    * - two eligible express ports in one cycle
-     - the one that became express first is granted
+     - the one that is not overdue is granted; of two that are both overdue or
+       both not, the one that became express first
    * - two ports that become express at the same edge
      - the lower-numbered one is the older, and is granted first while both are
        eligible

@@ -104,7 +104,9 @@ waits for up to 15 grants (23 cycles). The arbiter therefore grants express port
 first. A port becomes express when a unicast cell or a multicast copy is admitted
 for it while it has nothing else pending and is ready (credit, no ``gr_hold`` and
 ``CTRL.EGR_EN``), and stays express until its next grant. Among eligible express
-ports the one that became express first is granted, and the round robin over all
+ports the one that became express first is granted, except that a port that can
+no longer be sampled within 12 cycles (overdue, from the fifth edge after it
+became express) goes behind every port that still can. The round robin over all
 eligible ports applies only when no express port is eligible. A port that is not
 ready in some cycle stops being express, and its cell waits for a plain grant.
 Ports held by credit, ``gr_hold`` or ``CTRL.EGR_EN`` therefore never gather ahead
@@ -122,21 +124,16 @@ same edge, and the lower-numbered port is taken as the older.
 The express cells ahead of a new one are bounded as follows. An express port that
 is not ready drops out, and at each edge only the ports granted at the two edges
 before it are held by the spacing rule, so whenever three or more ports are
-express, one of them is eligible and is granted. When every cell admitted since
-the last edge at which no port was express has made at most one port express, at
-most one port joins at each edge, so no more than three are ever express. At most
-two are then waiting when a unicast cell makes its port express, and only they can
-be granted ahead of it. The cell is eligible at E2, or at E3 or E4 when its own port
-was granted at E0 or E1, and its latency is
+express, one of them is eligible and is granted. A cell admitted at E1 can be
+granted at E2 to E6 for 8 to 12 cycles, and every port that became express before
+E1 is overdue from E6 on, so at E6 no other port ranks ahead of a unicast cell. Its
+own port's spacing has ended by E4, since the port had nothing pending at E1. Its
+latency is
 
-   8 + (spacing of its own port, 0 to 2) + (older express cells granted ahead, 0 to 2)
+   8 + (spacing of its own port, 0 to 2) + (express cells of higher rank granted ahead)
 
-which is at most 12. The two terms overlap, because an older cell granted while
-the new one waits out its spacing does not delay it. The model's random search
-in one class (200 runs of 120 cycles) finds no unicast express cell above 10
-cycles, neither in unicast traffic (12,420 cells) nor, in traffic with multicast
-cells, among the 7,989 unicast cells that meet the condition. With the express
-ports sharing the round robin it finds such cells at up to 21 cycles.
+which is at most 12 whatever was admitted before it. The two terms overlap,
+because a cell granted while the new one waits out its spacing does not delay it.
 With the other 15 ports backlogged no other port is express, and the latency is 8
 to 10 cycles. The latency run measures it so and prints
 ``FIGURE express_latency_cycles``. Express grants take priority over every
@@ -150,12 +147,21 @@ by the spacing, and only for the grants registered at E2 and E3. While three or
 more copies wait, at most two of them are held, so no grant is lost, and a younger
 copy is granted first only while every older one is held. The *k*-th copy in port
 order is then granted by E\ *k*\ +1 or E4, whichever is later, and is sampled
-within 8 + max(2, *k* - 1) cycles. A cell for all 16 ports needs 16 egress cycles
-under any arbiter that sends one cell per cycle, so from its sixth copy on, and
-for express cells admitted while its copies wait, 12 cycles cannot be met. In the
-model's random search in one class, 2,928 of 4,345 express copies belong to cells
-admitted with no port express, none of them over its bound, and unicast cells
-admitted while copies of an earlier cell wait take up to 20 cycles.
+within 8 + max(2, *k* - 1) cycles, so the first five within 12. A cell for all 16
+ports needs 16 egress cycles under any arbiter that sends one cell per cycle, so
+from its sixth copy on 12 cycles cannot be met. Those copies are overdue, and every
+later cell that makes a port express is granted ahead of them, which keeps the
+12-cycle bound for the later cell and adds one cycle (*j*) to each waiting copy.
+Age order alone held a unicast cell admitted one cycle after a cell for all 16
+ports for 23 cycles.
+
+The model's random search in one class (200 runs of 120 cycles) finds no unicast
+express cell above 10 cycles in unicast traffic (12,420 cells). In traffic with
+multicast cells it finds none above 12 among 8,631 unicast express cells, none of
+the first five copies of 2,945 bounded multicast cells above 12, and no copy over
+8 + max(2, *k* - 1) + *j*. Later copies wait up to 56 cycles there, where age order
+alone held them to 23 and let unicast cells take up to 20. With the express ports
+sharing the round robin the same search finds unicast cells at up to 21 cycles.
 
 The bound counts grants, while the port's scheduler chooses the cell that a grant
 sends. A grant registered at E3 or E4 is decided at E5 or E6 and can see a cell of
@@ -175,10 +181,10 @@ four wires to every partition's grant path in the south strip. A multicast copy
 is its port's lead cell by the same rule, also where its port is held by credit
 and the copy is not express, and the model's test of that case sends it ahead of
 the later cell of another class. The model's random search in four classes
-(200 runs of 120 cycles) finds no unicast cell that meets the condition above 10
-cycles (7,596 cells with multicast traffic, 12,655 in unicast traffic) and no
+(200 runs of 120 cycles) finds no unicast express cell above 12 cycles (8,218
+cells with multicast traffic) or above 10 (12,655 in unicast traffic), and no
 express copy over its bound with lead grants. Without them unicast cells take up
-to 49 cycles, and copies up to 126 cycles beyond their bound.
+to 131 cycles, and copies up to 136 cycles beyond their bound.
 
 Credits and MAC room
 ~~~~~~~~~~~~~~~~~~~~
@@ -1409,10 +1415,12 @@ tested where it stands, inside the top.
        other ports are backlogged; a cell for ports 0 and 5 after
        ``CTRL.EGR_EN`` returns to 1 with 14 ports backlogged; and cells into
        empty queues after twelve ports held at a ``CREDIT[q].LIMIT`` of 1 get
-       their credits back at one edge. Every copy admitted for a ready port with
+       their credits back at one edge; unicast cells into empty queues one to
+       three cycles after a cell for 6, 10 or 15 other ports or for all 16,
+       sent without a pause between. Every copy admitted for a ready port with
        nothing else pending must be sampled within 12 cycles, except the sixth
        and later express copies of one cell, which are held to
-       8 + max(2, *k* - 1) cycles. Prints ``FIGURE empty_queue_latency_cycles``
+       8 + max(2, *k* - 1) + *j* cycles. Prints ``FIGURE empty_queue_latency_cycles``
        over the copies held to 12 cycles, ``FIGURE late_copy_latency_cycles``
        over the later copies, and ``FIGURE express_latency_cycles`` for a
        unicast cell with the other 15 ports backlogged

@@ -86,3 +86,4 @@ egq-41-eco-split-long-nets,second swap stage (stage extraction; variant A),22.5,
 egq-41-eco-split-long-nets,second swap stage (stage extraction; variant B),20.1,0,3.3,,,
 egq-41-eco-split-long-nets,sign-off timing and routing checks (variant B; SS setup; FF hold),20.7,0,8.5,,0,
 egq-42-rebuild-rtl07,sign-off timing and routing checks (SS setup; FF hold),20.7,0,8.5,,0,
+egq-43-signoff-rtl08,sign-off timing and routing checks (SS setup; FF hold),20.7,0,8.5,,0,

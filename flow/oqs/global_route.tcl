@@ -40,8 +40,8 @@ repair_timing -hold -hold_margin $oqs_hold_margin -allow_setup_violations
 # Where an M6 and an M7 strap pair cross, a gcell has no track on either
 # layer, so the trunk pass below, held to M6-M8, cannot reach a pin under it
 # (a leaf buffer of u_ingress.data_clk at x = 533 um stopped the route stage
-# in release-02). A cell with such a trunk input moves sideways off the M7
-# pair and is legalized with the rest.
+# in release-02, and a tree root's output in oqs-41). A cell with such a trunk
+# pin moves sideways off the M7 pair and is legalized with the rest.
 set block [ord::get_db_block]
 # Both the move below and the trunk rule of the global route use one test of
 # a trunk net (route_order.tcl).
@@ -90,7 +90,7 @@ foreach net [$block getNets] {
   if {![trunk_net $net $leaf_pins]} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
     lassign [$iterm getAvgXY] found x y
     if {!$found || [span_at $rows $y $clear] eq ""} continue
     set column [span_at $columns $x $clear]

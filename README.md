@@ -46,7 +46,7 @@ Main has moved on from release 1.0 in the RTL, the bench and both levels' flows.
 
 ### Express multicast copies, and ports that are not ready (rtl-07, egq-42, oqs-40)
 
-rtl-07 (569fb49) mends the egress arbiter at two cases that missed the 12-cycle limit for a cell into an empty queue: a multicast copy never made its port express, so a cell for ports 0 and 5 sent as `CTRL.EGR_EN` returned with 14 ports backlogged waited for round robin (up to 22 cycles), and a port held by credit, `gr_hold` or `CTRL.EGR_EN` kept its express age, so twelve ports whose credits returned together went ahead of a later cell for an idle port (18 cycles). Every copy admitted for a ready port with nothing else pending now makes it express, copies of one cell in port order, and a port that is not ready stops being express. The interface specification states the rule and its bound, 8 + *s* + *a* cycles, once, with the conditions under which it gives 12 cycles and the bound 8 + max(2, *k* - 1) of a cell's *k*-th copy. A cell admitted while copies of an earlier multicast cell still wait can take longer than 12 cycles (up to 20 in the model's random search); one egress cell per cycle leaves no arbiter a way round that. The bench's empty-queue figure now covers every copy of every probe cell into an empty queue, whatever is granted ahead, and `test=latency` holds both cases, which fail on 8ac65aa's RTL. Release 1.0's figure of at most 12 cycles came from the earlier, filtered check. The partition's RTL is unchanged.
+rtl-07 (569fb49) mends the egress arbiter at two cases that missed the 12-cycle limit for a cell into an empty queue: a multicast copy never made its port express, so a cell for ports 0 and 5 sent as `CTRL.EGR_EN` returned with 14 ports backlogged waited for round robin (up to 22 cycles), and a port held by credit, `gr_hold` or `CTRL.EGR_EN` kept its express age, so twelve ports whose credits returned together went ahead of a later cell for an idle port (18 cycles). Every copy admitted for a ready port with nothing else pending now makes it express, copies of one cell in port order, and a port that is not ready stops being express. The interface specification states the rule and its bound, 8 + *s* + *a* cycles, once, with the conditions under which it gives 12 cycles and the bound 8 + max(2, *k* - 1) of a cell's *k*-th copy. A unicast cell admitted while copies of an earlier multicast cell still waited could take longer than 12 cycles (up to 23), which rtl-08 mends. The bench's empty-queue figure now covers every copy of every probe cell into an empty queue, whatever is granted ahead, and `test=latency` holds both cases, which fail on 8ac65aa's RTL. Release 1.0's figure of at most 12 cycles came from the earlier, filtered check. The partition's RTL is unchanged.
 
 egq-42 rebuilt the partition from an empty build folder at 569fb49 and ran its whole sign-off; it repeats egq-41's figures. oqs-40 built the top on egq-42's views from synthesis with the flow of 329080e, whose ECO round also routes again the net of a pin that the round's detailed route had found without an access point (DRT-1231), and ran the top's whole sign-off. The figures below are these two runs' (`runs/egq-42-rebuild-rtl07.rst`, `runs/oqs-40-top-rtl07.rst`).
 
@@ -171,6 +171,8 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 | 178d73d | the core-ready level crosses to `hclk` from one `core_clk` flop, `ready_level`, cleared at once by `core_rst_n` and loading `table_ready` only once the reset pipeline has cleared it; the flop is left out of scan | bench-02: after a `core_rst_n` pulse shorter than one `hclk` cycle, `STATUS.CORE_READY` read 1 again during the flow-table clear, because the synchronizer sampled `table_ready` before the synchronous reset had cleared it; rtl-04 |
 | 845528d | a core-side register write registers its group's strobe, index and data at the end of `CMD_EXEC` and loads the target from them in a new state `CMD_WRITE`; a read registers each group's value beside its registers (`credit_value` a 16-to-1 mux by `command_addr[5:2]`) and merges them into `register_value_q` in a new state `CMD_SELECT`; writes take 2 core cycles and reads 3 | the release run's placement of the top at 9e0d82d, at global route: `register_value_q[3]` -310.0 ps and `credit_limit[154]` -253.7 ps, each path holding the address decode and a wire across `u_egq1` in one cycle; rtl-05 |
 | 7be1a7e | `ready_level` is cleared by the reset synchronizer's output, which `core_rst_n` clears at once, instead of by `core_rst_n`; the credit limits' mux is selected by `credit_index`, a copy of `command_addr[5:2]` loaded a cycle earlier, and a read passes a new state `CMD_FETCH`, so it takes 4 core cycles | oqs-31: sign-off's crossings check failed on `core_rst_n` reaching `ready_level`, which feeds the `hclk` domain, and the top's worst setup path (-329.9 ps at SS) crossed `u_egq1` twice in one cycle, from the command registers to the credit mux and back to `credit_value`; rtl-06 |
+| 569fb49 | every copy admitted for a ready port with nothing else pending makes the port express, unicast or multicast, copies of one cell in port order; a port that is not ready stops being express; `admitted_unicast` is gone from admission and the arbiter | bench (`test=latency`) and model: a cell for ports 0 and 5 after `CTRL.EGR_EN` returned with 14 ports backlogged took up to 22 cycles, and a cell for an idle port after twelve held credits returned together took 18, against the 12-cycle limit; rtl-07 |
+| 97dd1dd | an express port that has waited five edges without a grant (`express_wait`) is overdue and ranks behind every express port that is not | bench (`test=latency`) and model: a unicast cell into an empty queue one cycle after a cell for all 16 ports took 23 cycles, and one to three cycles after a cell for 6 to 15 other ports 13 to 22, because copies that could no longer make 12 cycles went ahead of it; rtl-08 |
 
 ## Test
 
@@ -231,7 +233,7 @@ Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, 
 
 - Top setup: -90.6 ps at SS on 12 endpoints, `ing_tag` into the flow-table SRAMs (oqs-40; -60.1 ps on 19 before the ECO round's hold buffers; -57.2 ps on 11 in oqs-39, whose worst path carried eight hold buffers while its hold slack at FF was +52.6 ps). Taking back hold buffers where setup fails and hold has room is the next step, not yet tried. `ready_level`, placed 410 um east of the reset synchronizer, read -340.6 ps at global route and met setup after routing (oqs-40): its placement is left to chance.
 - Flat timing across both levels: setup -53.6 ps at SS (9 endpoints) and hold -2.3 ps at FF (8 endpoints) (oqs-40 on egq-42).
-- The 12-cycle latency covers the cells that the interface specification names. A cell admitted while copies of an earlier multicast cell still wait can take longer (up to 20 cycles in the model's random search), which no arbiter that sends one cell per cycle avoids. The sixth and later copies of one cell take up to 8 + max(2, *k* - 1) cycles (23 for the sixteenth).
+- The 12-cycle latency covers every unicast cell into an empty queue and the first five copies of a multicast cell admitted while no port is express. Copies of a multicast cell admitted while other express ports wait can take longer, and the sixth and later copies of one cell take up to 8 + max(2, *k* - 1) + *j* cycles (24 for the sixteenth in `test=latency`), where *j* counts later express ports granted ahead of them and has no bound while cells into empty queues arrive in every cycle (56 cycles in the model's random search).
 - Surviving mutants without a better test: `oqs` 9 and 24, `egq` 1 and control 94 (continuous-integration run on 569fb49); the reasons given for `oqs`' two were not proved.
 - Slew: 634 data pins over 80 ps in the partition, with the ECO round's slew steps (egq-41, egq-42), and 2,193 at the top (oqs-40), nets routed round the SRAM columns. The 634 pins left were not analysed, and the slew steps were not run at the top.
 - Clock: 744.7 ps of insertion and 129.9 ps of skew across the levels at SS against 600 ps and 100 ps (oqs-40; 744.1 ps and 134.1 ps in oqs-39, 803.7 ps and 146.5 ps in release-02). The partition's tree takes 277.5 ps with its clock cells SLVT (egq-42) against the plan's 250 ps, and the spine's share is over its 330 ps (oqs-21, egq-28).
