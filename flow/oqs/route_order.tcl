@@ -31,7 +31,7 @@ proc trunk_net {net leaf_pins} {
 # global route of every net in order: the clock trunk, the nets between the
 # strips, then the rest
 proc route_in_order {leaf_pins report_prefix} {
-  global oqs_clock_trunk_layers oqs_trunk_route_layers oqs_global_route_layers oqs_partition_master oqs_route_overflow_limit
+  global oqs_clock_trunk_layers oqs_trunk_route_layers oqs_global_route_layers oqs_partition_master
   set block [ord::get_db_block]
 
   # trunk nets
@@ -84,22 +84,7 @@ proc route_in_order {leaf_pins report_prefix} {
     error "nets between the strips short of room, see $crossing_report"
   }
 
-  # A few gcells short by one track are left to the detailed router: rtl-08's
-  # placement ended its main pass at 34, in the south strip at the mouth of the
-  # channel between u_egq1 and u_egq2. More than the limit stops the stage.
-  set main_report ${report_prefix}_congestion.rpt
-  file delete $main_report
-  global_route -allow_congestion -congestion_report_file $main_report -verbose
-  set short 0
-  if {[file exists $main_report]} {
-    set stream [open $main_report]
-    set short [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-  }
-  if {$short > $oqs_route_overflow_limit} {
-    error "$short gcells short of room after the main pass, over $oqs_route_overflow_limit, see $main_report"
-  }
-  utl::info FLW 957 "$short gcells short of room after the main pass, left to the detailed router"
+  global_route -congestion_report_file ${report_prefix}_congestion.rpt -verbose
 
   release_wide_nets
   release_first_nets

@@ -46,5 +46,3 @@ set oqs_global_route_layers M2-M8
 set oqs_global_route_closed M8
 set oqs_trunk_route_layers M6-M8
 set oqs_layer_adjustment 0.25
-# gcells short of room that the main global-route pass may leave
-set oqs_route_overflow_limit 60
