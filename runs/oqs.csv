@@ -120,3 +120,6 @@ oqs-40-top-rtl07,swap stage (stage extraction),-59.9,-637.9,-19.6,,,
 oqs-40-top-rtl07,second swap stage (stage extraction),-87.5,-543.3,1.6,,,
 oqs-40-top-rtl07,sign-off without the ECO round (SS setup; FF hold),-60.1,,-8.5,,0,
 oqs-40-top-rtl07,sign-off (SS setup; FF hold),-90.6,,10.6,,0,
+oqs-41-top-rtl08,global route (arbiter region 240 um; 34 gcells let through),-807.5,-189168.5,,34,,
+oqs-41-top-rtl08,global route (arbiter region 270 um; stopped),,,,592,,
+oqs-41-top-rtl08,global route (arbiter region 320 um; stopped),,,,165,,

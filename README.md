@@ -44,6 +44,19 @@ Release 1.0 is commit bde1304. Its figures come from one run of `make -j2 signof
 
 Main has moved on from release 1.0 in the RTL, the bench and both levels' flows. The table above stays release-02's.
 
+### Overdue express ports (rtl-08, egq-43, oqs-41)
+
+rtl-08 (97dd1dd) mends the arbiter at a case that rtl-07 broke: a unicast cell into an empty queue admitted one to three cycles after a multicast cell waited behind the copies that were still express, 23 cycles for port 0 one cycle after a cell for all 16 ports, and 13 to 22 after a cell for 6 to 15 other ports. An express port that has not been granted five edges after it became express can no longer be sampled within 12 cycles; it is now overdue and ranks behind every express port that is not. Every unicast cell into an empty queue is then sampled within 12 cycles whatever came before it, the first five copies of a multicast cell admitted while no port is express within 12, and the *k*-th copy from the sixth on within 8 + max(2, *k* - 1) + *j*, where *j* counts the later express ports granted ahead of it; the interface specification states the rule and these bounds once. `test=latency` sends a unicast cell one to three cycles after a cell for 6, 10 and 15 other ports and for all 16, without a pause between; ten of them fail on 52d26e9's RTL (`runs/rtl-08-overdue-express.rst`).
+
+egq-43 signed off egq-42's partition again at 97dd1dd, with `--record`, so `runs/signoff.csv` now holds the partition's figures of this run. **The top has not been laid out on rtl-08.** oqs-41 built it from synthesis, and every global route overflowed in the south strip under the mouth of the channel between `u_egq1` and `u_egq2`, where the larger arbiter (5,656 cells in its region against 5,067) meets the egress path (34 gcells with the arbiter region 240 um wide, 592 at 270 um, 165 at 320 um); the 34 let through to the detailed router gave -807.5 ps of detours at global route, so that was reverted (`runs/oqs-41-top-rtl08.rst`). The top's figures in the tables here are oqs-40's, on rtl-07's RTL. The flow changes for the top's setup misses (the flow-table SRAMs' own clock buffers beside their clock pins, and hold repaired first where setup allows, 2764721) were judged only at global route on oqs-40's placement.
+
+| target | limit | measured |
+|---|---|---|
+| `egq` sign-off | SIGNOFF PASS | `SIGNOFF OPEN egq`: 27 checks pass, DRC, LVS, routing, slack, clocks, IR drop, power, gate-level simulation, equivalence, bench (15 of 15), coverage and mutants among them; open only on electrical (634 slew pins, its pending row); `record` written (egq-43) |
+| `oqs` sign-off | SIGNOFF PASS | no layout on rtl-08 (oqs-41 stops at global route); oqs-40 on rtl-07 as below |
+| empty-queue latency | at most 12 cycles | 12 over every copy of every probe cell into an empty queue, the unicast cells after a multicast cell included; the sixth and later copies of a cell 24 at most against 8 + max(2, *k* - 1) + *j*; express 10 (`test=latency`, sign-off's bench at both levels on 97dd1dd) |
+| bench, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs at the top and 15 of 15 for the partition; 100% of lines and branches; `oqs` survivors 9 and 24, `egq` survivor 1 (continuous-integration run on 4588546, egq-43) |
+
 ### Express multicast copies, and ports that are not ready (rtl-07, egq-42, oqs-40)
 
 rtl-07 (569fb49) mends the egress arbiter at two cases that missed the 12-cycle limit for a cell into an empty queue: a multicast copy never made its port express, so a cell for ports 0 and 5 sent as `CTRL.EGR_EN` returned with 14 ports backlogged waited for round robin (up to 22 cycles), and a port held by credit, `gr_hold` or `CTRL.EGR_EN` kept its express age, so twelve ports whose credits returned together went ahead of a later cell for an idle port (18 cycles). Every copy admitted for a ready port with nothing else pending now makes it express, copies of one cell in port order, and a port that is not ready stops being express. The interface specification states the rule and its bound, 8 + *s* + *a* cycles, once, with the conditions under which it gives 12 cycles and the bound 8 + max(2, *k* - 1) of a cell's *k*-th copy. A unicast cell admitted while copies of an earlier multicast cell still waited could take longer than 12 cycles (up to 23), which rtl-08 mends. The bench's empty-queue figure now covers every copy of every probe cell into an empty queue, whatever is granted ahead, and `test=latency` holds both cases, which fail on 8ac65aa's RTL. Release 1.0's figure of at most 12 cycles came from the earlier, filtered check. The partition's RTL is unchanged.
@@ -178,7 +191,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow, and on 1cbfd38 (oqs-40's pending rows) in about 27 minutes beside the top's sign-off. Later commits change only the README, run records, pictures and the figures of the pending row `views`; `signoff run --only design` passes on them at both levels.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow, on 1cbfd38 (oqs-40's pending rows) in about 27 minutes beside the top's sign-off, and on 4588546 (rtl-08's arbiter, bench, model and documents) in about 22 minutes at low priority beside the top's flow.
 
 ## Build
 
@@ -225,16 +238,18 @@ The project's own checks (`make own-checks`, which `make signoff` runs after bot
 - The top's sign-off reached a verdict in one whole run (oqs-39).
 - Every copy admitted for a ready port with nothing else pending is express, copies of one cell in port order, and a port that is not ready stops being express; the bench holds every copy of every probe cell into an empty queue to 12 cycles, the sixth and later copies of a cell to 8 + max(2, *k* - 1), including a multicast cell sent as `CTRL.EGR_EN` returns with 14 ports backlogged and cells after twelve held credits return together (rtl-07, egq-42, oqs-40).
 - The top meets every clock item of its sign-off again (oqs-40).
+- Every unicast cell into an empty queue is sampled within 12 cycles whatever was admitted before it: express ports that can no longer make 12 cycles rank behind those that can, and the bench sends unicast cells one to three cycles after multicast cells (rtl-08, egq-43).
 
 
 ## Open
 
 Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, apart from the short core reset, which main has fixed.
 
-- Top setup: -90.6 ps at SS on 12 endpoints, `ing_tag` into the flow-table SRAMs (oqs-40; -60.1 ps on 19 before the ECO round's hold buffers; -57.2 ps on 11 in oqs-39, whose worst path carried eight hold buffers while its hold slack at FF was +52.6 ps). Taking back hold buffers where setup fails and hold has room is the next step, not yet tried. `ready_level`, placed 410 um east of the reset synchronizer, read -340.6 ps at global route and met setup after routing (oqs-40): its placement is left to chance.
+- The top has no layout on rtl-08's RTL: its global route overflows in the south strip's centre, where the larger arbiter meets the egress path (oqs-41). The arbiter or the egress logic needs room elsewhere in the strip, or the strip more height.
+- Top setup: -90.6 ps at SS on 12 endpoints, `ing_tag` into the flow-table SRAMs (oqs-40; -60.1 ps on 19 before the ECO round's hold buffers; -57.2 ps on 11 in oqs-39, whose worst path carried eight hold buffers while its hold slack at FF was +52.6 ps). The flow-table SRAMs' own clock buffers now stand beside their clock pins, and hold is repaired first where setup allows (2764721); on oqs-40's placement this took the worst `ing_tag` setup at global-route placement parasitics from -202.7 ps to -73.6 ps, but no routed top has run with it. Taking back hold buffers where setup fails and hold has room is not tried. `ready_level`, placed 410 um east of the reset synchronizer, read -340.6 ps at global route and met setup after routing (oqs-40): its placement is left to chance.
 - Flat timing across both levels: setup -53.6 ps at SS (9 endpoints) and hold -2.3 ps at FF (8 endpoints) (oqs-40 on egq-42).
 - The 12-cycle latency covers every unicast cell into an empty queue and the first five copies of a multicast cell admitted while no port is express. Copies of a multicast cell admitted while other express ports wait can take longer, and the sixth and later copies of one cell take up to 8 + max(2, *k* - 1) + *j* cycles (24 for the sixteenth in `test=latency`), where *j* counts later express ports granted ahead of them and has no bound while cells into empty queues arrive in every cycle (56 cycles in the model's random search).
-- Surviving mutants without a better test: `oqs` 9 and 24, `egq` 1 and control 94 (continuous-integration run on 569fb49); the reasons given for `oqs`' two were not proved.
+- Surviving mutants without a better test: `oqs` 9 and 24, `egq` 1 (continuous-integration run on 4588546; the run on 569fb49 also had the partition's control 94); the reasons given for `oqs`' two were not proved.
 - Slew: 634 data pins over 80 ps in the partition, with the ECO round's slew steps (egq-41, egq-42), and 2,193 at the top (oqs-40), nets routed round the SRAM columns. The 634 pins left were not analysed, and the slew steps were not run at the top.
 - Clock: 744.7 ps of insertion and 129.9 ps of skew across the levels at SS against 600 ps and 100 ps (oqs-40; 744.1 ps and 134.1 ps in oqs-39, 803.7 ps and 146.5 ps in release-02). The partition's tree takes 277.5 ps with its clock cells SLVT (egq-42) against the plan's 250 ps, and the spine's share is over its 330 ps (oqs-21, egq-28).
 - Clock-trunk layers: 326 violations in the partition, most on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30, egq-42); 100 at the top, 356.8 um beyond pin access (oqs-40; 126 and 326.3 um in oqs-39).
