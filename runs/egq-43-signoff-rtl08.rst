@@ -1,5 +1,5 @@
 egq-43: the partition's sign-off on rtl-08's tree, with its figures recorded
-==========================================================================
+============================================================================
 
 The partition's RTL and layout are egq-42's; rtl-08 changes only the top's
 arbiter, the bench and the model. egq-42's build folder was signed off again at

@@ -1,5 +1,5 @@
 oqs-41: the top on rtl-08's RTL stops at global route
-====================================================
+=====================================================
 
 The top was built from synthesis on rtl-08's RTL (97dd1dd) and egq-42's views
 with ``make oqs-final`` in main's build folder, with the flow of 2764721: the

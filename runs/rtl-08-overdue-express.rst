@@ -1,5 +1,5 @@
 rtl-08: express ports that can no longer make 12 cycles go behind
-================================================================
+=================================================================
 
 After rtl-07 every copy admitted for a ready port with nothing else pending made
 the port express, and the grant went to the oldest eligible express port. A
