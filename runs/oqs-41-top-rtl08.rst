@@ -69,9 +69,10 @@ Attempts on rtl-08
 - The arbiter's region, which holds its fan-in cone in the upper half of the
   south strip at its centre, holds 5,656 cells on rtl-08 against 5,067 on
   rtl-07 (the overdue rank). Widened from 240 um to 270 um the main pass left 592
-  gcells short, and at 320 um 165, in the same place (x = 540 to 580 um, y up to
-  60 um); the widened region pushed the arbiter's cells over the egress logic in
-  the lower half of the strip. Neither width was kept.
+  gcells short, at 320 um 165, and narrowed to 200 um 1,215, each time in the
+  same place (x = 540 to 580 um, y up to 60 um, at 200 um up to 100 um, into the
+  channel). The region's width moves the overflow but does not remove it, and
+  none of the three widths was kept.
 
 The placement-stage congestion estimate in the south strip's centre (x = 500 to
 600 um) read 410 gcells of overflow at 270 um against 198 on oqs-40's placement.

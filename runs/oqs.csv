@@ -123,3 +123,4 @@ oqs-40-top-rtl07,sign-off (SS setup; FF hold),-90.6,,10.6,,0,
 oqs-41-top-rtl08,global route (arbiter region 240 um; 34 gcells let through),-807.5,-189168.5,,34,,
 oqs-41-top-rtl08,global route (arbiter region 270 um; stopped),,,,592,,
 oqs-41-top-rtl08,global route (arbiter region 320 um; stopped),,,,165,,
+oqs-41-top-rtl08,global route (arbiter region 200 um; stopped),,,,1215,,

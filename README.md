@@ -48,7 +48,7 @@ Main has moved on from release 1.0 in the RTL, the bench and both levels' flows.
 
 rtl-08 (97dd1dd) mends the arbiter at a case that rtl-07 broke: a unicast cell into an empty queue admitted one to three cycles after a multicast cell waited behind the copies that were still express, 23 cycles for port 0 one cycle after a cell for all 16 ports, and 13 to 22 after a cell for 6 to 15 other ports. An express port that has not been granted five edges after it became express can no longer be sampled within 12 cycles; it is now overdue and ranks behind every express port that is not. Every unicast cell into an empty queue is then sampled within 12 cycles whatever came before it, the first five copies of a multicast cell admitted while no port is express within 12, and the *k*-th copy from the sixth on within 8 + max(2, *k* - 1) + *j*, where *j* counts the later express ports granted ahead of it; the interface specification states the rule and these bounds once. `test=latency` sends a unicast cell one to three cycles after a cell for 6, 10 and 15 other ports and for all 16, without a pause between; ten of them fail on 52d26e9's RTL (`runs/rtl-08-overdue-express.rst`).
 
-egq-43 signed off egq-42's partition again at 97dd1dd, with `--record`, so `runs/signoff.csv` now holds the partition's figures of this run. **The top has not been laid out on rtl-08.** oqs-41 built it from synthesis, and every global route overflowed in the south strip under the mouth of the channel between `u_egq1` and `u_egq2`, where the larger arbiter (5,656 cells in its region against 5,067) meets the egress path (34 gcells with the arbiter region 240 um wide, 592 at 270 um, 165 at 320 um); the 34 let through to the detailed router gave -807.5 ps of detours at global route, so that was reverted (`runs/oqs-41-top-rtl08.rst`). The top's figures in the tables here are oqs-40's, on rtl-07's RTL. The flow changes for the top's setup misses (the flow-table SRAMs' own clock buffers beside their clock pins, and hold repaired first where setup allows, 2764721) were judged only at global route on oqs-40's placement.
+egq-43 signed off egq-42's partition again at 97dd1dd, with `--record`, so `runs/signoff.csv` now holds the partition's figures of this run. **The top has not been laid out on rtl-08.** oqs-41 built it from synthesis, and every global route overflowed in the south strip under the mouth of the channel between `u_egq1` and `u_egq2`, where the larger arbiter (5,656 cells in its region against 5,067) meets the egress path (34 gcells with the arbiter region 240 um wide, 592 at 270 um, 165 at 320 um, 1,215 at 200 um); the 34 let through to the detailed router gave -807.5 ps of detours at global route, so that was reverted (`runs/oqs-41-top-rtl08.rst`). The top's figures in the tables here are oqs-40's, on rtl-07's RTL. The flow changes for the top's setup misses (the flow-table SRAMs' own clock buffers beside their clock pins, and hold repaired first where setup allows, 2764721) were judged only at global route on oqs-40's placement.
 
 | target | limit | measured |
 |---|---|---|
