@@ -74,6 +74,10 @@ Attempts on rtl-08
   channel). The region's width moves the overflow but does not remove it, and
   none of the three widths was kept.
 
+The main pass's final congestion tables at 240, 270 and 200 um and the two worst
+paths of the run with its 34 gcells let through are in
+``runs/oqs-41-global-route.txt``.
+
 The placement-stage congestion estimate in the south strip's centre (x = 500 to
 600 um) read 410 gcells of overflow at 270 um against 198 on oqs-40's placement.
 
