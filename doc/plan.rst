@@ -842,7 +842,11 @@ where it saw 381.7 ps of clock slew once routed). A register further than the
 cluster diameter of 40 um from its leaf buffer moves to a buffer of the same
 branch and depth within 40 um. Failing one, the strays of that leaf buffer that
 lie within 40 um of each other get a twin of it beside them, fed from the same
-net, and a leaf buffer left without a register is removed.
+net, and a leaf buffer left without a register is removed. Before that, a
+register that the tree builder hung on a net that also feeds leaf buffers
+moves to the nearest of those buffers, one level deeper, so that the net feeds
+buffers only and is routed with the trunk (in oqs-42 two such registers saw
+99.1 and 79.0 ps of clock slew at TT).
 
 The pads are chosen so that the match holds at FF nearly as well as at SS. From
 SS to FF the middle of the partition's registers
@@ -875,6 +879,17 @@ reach up to 451.7 ps, and the insertion across levels is 905.8 ps with 241.3 ps
 of skew (oqs-21, ``make report-clock``). Both levels must come down: the
 partition's tree to its 250 ps, and the spine by a shorter step or a faster
 wire, and the pads must be timed with their links' fixed part.
+
+The tree stage therefore counts each pad at its estimate plus a fixed excess
+(``oqs_clock_pad_routed_extra``, 4.0 ps at SS), both in the rounds that add
+pads and in the arrivals that the trim and the match compare. The excess is
+the mean of the 124 pads of oqs-43, whose routed database read 3.95 ps a pad
+extracted over the tree stage's estimate of the same database (``make
+report-clock-estimate-error``): a 49.7 um link on M6 extracted at 12.95 fF and
+790 ohm against the estimate's 7.7 fF and 671 ohm. Counted at its estimate
+alone, a pin with 12 pads came out 47 ps behind the farthest pin, which takes
+none, and the groups, with 6 to 19 pads each, up to 60 ps behind the
+partitions' middle.
 
 The trunk nets (the spine, the drops, the pads' links and the upper levels of
 each leaf tree) are clock nets that clock no register directly, and the nets to

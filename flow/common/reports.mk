@@ -6,7 +6,7 @@ REPORT_PYTHON = openroad -no_init -no_splash -exit -python
 REPORT_STA = FLAT_EGQ_DIR=$(EGQ_BUILD) FLAT_OQS_DIR=$(OQS_BUILD) sta -no_init -no_splash -exit
 
 .PHONY: report-trunk report-trunk-egq report-trunk-oqs report-vt-egq report-vt-oqs report-clock report-flat-timing \
-  report-clock-depth report-clock-estimate report-slew-estimate check-views report-selftest
+  report-clock-depth report-clock-estimate report-clock-estimate-error report-slew-estimate check-views report-selftest
 
 # clock trunk layers on the routed levels
 report-trunk-egq:
@@ -77,6 +77,16 @@ report-clock-estimate:
 	test -n "$(ESTIMATE_INSIDE)" || { echo "ESTIMATE_INSIDE: give the partition's register range, from make report-clock-depth"; exit 1; }
 	$(OQS_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/clock_estimate.tcl RUN_LOG_NAME_STEM=clock_estimate_$(CLOCK_CORNER) \
 	  ESTIMATE_DB=$(abspath $(ESTIMATE_DB)) ESTIMATE_CORNER=$(CLOCK_CORNER) ESTIMATE_INSIDE="$(ESTIMATE_INSIDE)"
+
+# The top's clock arrivals as the tree stage estimates them against the
+# routed database's extraction, at SS, and the excess a pad
+# (oqs_clock_pad_routed_extra in flow/oqs/settings_route.tcl).
+ERROR_DB ?= $(OQS_DIR)/6_final.odb
+ERROR_SPEF ?= $(basename $(ERROR_DB)).spef
+
+report-clock-estimate-error:
+	$(OQS_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/clock_estimate_error.tcl RUN_LOG_NAME_STEM=clock_estimate_error \
+	  ERROR_DB=$(abspath $(ERROR_DB)) ERROR_SPEF=$(abspath $(ERROR_SPEF))
 
 # The partition's views read as the top reads them, against the routed
 # partition flat, one corner a session. The flat side writes its table into

@@ -269,6 +269,65 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# the registers on the clock pins of a buffer's output net, empty unless the
+# buffer drives a clock net
+proc leaf_flops {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[is_flop_clock $iterm]} {
+      lappend flops $iterm
+    }
+  }
+  return $flops
+}
+
+# registers on branch nets
+# The tree builder can leave a register on a net that also feeds leaf
+# buffers: u_egress.egr_data[200] on a net with 15 BUFx16f inputs, and
+# u_regs.credit_limit[31], saw 99.1 and 79.0 ps of clock slew at TT against
+# 60 ps (oqs-42). Each moves to the nearest leaf buffer on its net, one level
+# deeper, so that the net feeds buffers only and is routed as trunk.
+set branch_moves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_flop_clock $iterm]} {
+      lappend registers $iterm
+    } elseif {[llength [leaf_flops [$iterm getInst]]]} {
+      lappend leaves [$iterm getInst]
+    }
+  }
+  if {![llength $leaves]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $leaf
+        set best_gap $gap
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr branch_moves
+    utl::info FLW 965 [format "%s from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$best getName] [expr {$best_gap / double($dbu)}]]
+  }
+}
+utl::info FLW 966 "$branch_moves registers moved from branch nets to leaf buffers"
+
 # stray registers
 # The tree builder can leave a register in a cluster far from it (in oqs-18
 # u_arbiter.gr_port[1] hung 200 um from its leaf buffer and saw 381.7 ps of
@@ -304,16 +363,7 @@ proc branch_head {inst} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set flops {}
-  foreach iterm [$net getITerms] {
-    if {[is_flop_clock $iterm]} {
-      lappend flops $iterm
-    }
-  }
+  set flops [leaf_flops $inst]
   if {![llength $flops]} continue
   set place [branch_head $inst]
   if {$place eq ""} continue
@@ -507,6 +557,10 @@ proc late_arrival {iterm} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
+# A pad's link keeps the minimum rule among the band's signal wires, so it
+# extracts with more capacitance than the spine's wide-spaced wire that the
+# estimate stands for, and each pad is counted at its estimate plus the
+# routed excess that the settings give.
 proc branch_arrival {branch} {
   set sinks [dict get $branch sinks]
   if {[dict get $branch kind] eq "gate"} {
@@ -516,7 +570,7 @@ proc branch_arrival {branch} {
   foreach iterm $sinks {
     set sum [expr {$sum + [late_arrival $iterm]}]
   }
-  return [expr {$sum / [llength $sinks]}]
+  return [expr {$sum / [llength $sinks] + [dict get $branch pads] * $::oqs_clock_pad_routed_extra}]
 }
 
 # A branch's pads stand in turn beside its drop, or above its pin, and one
@@ -595,7 +649,7 @@ for {set round 1} {$round <= $oqs_clock_pad_rounds} {incr round} {
     }
     set short [expr {$target - [dict get $arrivals $name]}]
     set kind [pad_kind $branch]
-    set pad_delay [dict get $pad_delays $kind]
+    set pad_delay [expr {[dict get $pad_delays $kind] + $oqs_clock_pad_routed_extra}]
     # two pads a branch first, to time a pad that drives a link, then whole
     # pads; what is left under a pad goes into wire below
     if {$round == 1} {
@@ -671,7 +725,7 @@ set pin_arrival [branch_arrival [dict get $branches $farthest]]
 foreach name [dict keys $branches] {
   if {![dict exists $branches $name last]} continue
   set late [expr {-[branch_short $name]}]
-  set pad_delay [dict get $pad_delays [pad_kind [dict get $branches $name]]]
+  set pad_delay [expr {[dict get $pad_delays [pad_kind [dict get $branches $name]]] + $oqs_clock_pad_routed_extra}]
   if {$late > $pad_delay / 2} {
     remove_last_pad $name
     utl::info FLW 939 [format "%-26s %.1f ps late, last pad removed" $name $late]
@@ -720,7 +774,10 @@ set group_means {}
 set pin_times {}
 foreach name [lsort [dict keys $branches]] {
   set branch [dict get $branches $name]
-  set times [lmap iterm [dict get $branch [expr {[dict get $branch kind] eq "gate" ? "gated" : "sinks"}]] {late_arrival $iterm}]
+  set extra [expr {[dict get $branch pads] * $oqs_clock_pad_routed_extra}]
+  set times [lmap iterm [dict get $branch [expr {[dict get $branch kind] eq "gate" ? "gated" : "sinks"}]] {
+    expr {[late_arrival $iterm] + $extra}
+  }]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   if {[dict get $branch kind] eq "partition"} {
     lappend pin_times $mean
@@ -730,9 +787,10 @@ foreach name [lsort [dict keys $branches]] {
   utl::info FLW 933 [format "%-26s %-9s %5d sinks %3d pads  %7.1f to %7.1f ps, mean %7.1f ps" $name [dict get $branch kind] \
     [llength $times] [dict get $branch pads] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
 }
-utl::info FLW 936 [format "partition pins %.1f to %.1f ps, group means %.1f to %.1f ps against %.1f ps" \
+utl::info FLW 936 [format "partition pins %.1f to %.1f ps, group means %.1f to %.1f ps against %.1f ps, each pad counted %.1f ps over its estimate" \
   [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times] \
-  [tcl::mathfunc::min {*}$group_means] [tcl::mathfunc::max {*}$group_means] [expr {$pin_arrival + $inside_middle}]]
+  [tcl::mathfunc::min {*}$group_means] [tcl::mathfunc::max {*}$group_means] [expr {$pin_arrival + $inside_middle}] \
+  $oqs_clock_pad_routed_extra]
 
 # spine arrivals and slews at SS
 foreach inst $spine_insts {

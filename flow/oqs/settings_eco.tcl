@@ -12,9 +12,6 @@ set oqs_eco_hold_margin 10
 # path only.
 set oqs_eco_setup_repair 1
 set oqs_eco_setup_tns 0
-# Registers on clock nets that also feed leaf buffers move to the nearest of
-# those buffers (1), or stay (0).
-set oqs_eco_branch_registers 1
 set oqs_eco_route_iterations 64
 
 # Drivers of nets over the slew limit that are buffers or inverters are made

@@ -29,6 +29,13 @@ set oqs_clock_pad_buffer BUFx12f_ASAP7_75t_SL
 set oqs_clock_pad_link 50.0
 set oqs_clock_pad_estimate 20.0
 set oqs_clock_pad_rounds 4
+# Each pad came out later once routed than the estimate gave, by 3.95 ps at
+# SS on average over the 124 pads of oqs-43 (extracted against placement
+# estimates of the same routed database, scripts/clock_estimate_error.tcl): a
+# 49.7 um link on M6 extracted at 12.95 fF and 790 ohm against the
+# estimate's 7.7 fF and 671 ohm. Counted at its estimate alone, a branch with
+# 12 pads came out 47 ps behind the farthest partition pin, which takes none.
+set oqs_clock_pad_routed_extra 4.0
 set oqs_clock_trim_trial 10.0
 set oqs_clock_trim_limit 80.0
 
