@@ -74,8 +74,13 @@ if {$oqs_eco_slew_repair} {
 # reset_early_n[12], 378 um from its scan_in port with only the port's half
 # cycle, and resizing its repeaters took the estimate from -63.3 to -54.5 ps
 # before hold repair.
+# Buffer removal is left out as well: on the next layout (oqs-44) its first
+# move, taking a hold buffer off the ingress tag into u_flow2's chip enable,
+# stopped the round with RSZ-0074 (no tree from the incremental global route
+# for hold78490/Y), and those buffers are what the SRAM's hold at FF needs.
 if {$oqs_eco_setup_repair} {
-  repair_timing -setup -setup_margin 0 -repair_tns $oqs_eco_setup_tns -skip_gate_cloning
+  repair_timing -setup -setup_margin 0 -repair_tns $oqs_eco_setup_tns -skip_gate_cloning \
+    -skip_buffer_removal
   eco_report "after setup repair, changed nets estimated" $summary
 }
 # Hold is repaired first where setup allows, so that the buffers for the
