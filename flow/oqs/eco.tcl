@@ -1,9 +1,11 @@
 set common [file join [file dirname [file normalize [info script]]] .. common]
 source $common/stage.tcl
 source $common/eco.tcl
+source $common/clock.tcl
 source $::env(OQS_SETTINGS)
 source [file join [file dirname [file normalize [info script]]] settings_route.tcl]
 source [file join [file dirname [file normalize [info script]]] settings_eco.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_tune.tcl]
 
 # ECO round on the routed top after the threshold-voltage swaps, as the
 # partition's (flow/egq/eco.tcl): repair, then a route of the touched nets
@@ -18,6 +20,21 @@ file delete $summary
 # Fillers come out before the parasitics are set up, since removing them
 # edits the supply nets and repair then refuses to start (EST-0104).
 remove_fillers
+
+# matching pads
+# The pads are tuned on the swap stage's extraction (clock_tune.tcl) before
+# the parasitics are set up for repair, since repair refuses to start on
+# cells that changed after that (EST-0104), and before the constraints are
+# read for repair, so that the port budgets count from the registers' mean
+# clock arrival after the tuning.
+if {[llength $oqs_eco_clock_tune]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/$source.spef
+  }
+  set ::clock_tree_built 1
+  read_checked_sdc $oqs_sdc_func
+  tune_clock_pads $oqs_eco_clock_tune $oqs_partition_skew
+}
 
 # parasitics
 # Placement estimates are set up first, so that the nets which repair
@@ -114,7 +131,8 @@ foreach name $oqs_eco_access_pins {
 }
 utl::info FLW 956 "eco: [llength $access_nets] nets of pins without access routed again"
 
-foreach net [lsort -unique [concat [eco_touched_nets $snapshot] $rule_nets $access_nets]] {
+set rerouted [lsort -unique [concat [eco_touched_nets $snapshot] $access_nets]]
+foreach net $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -122,6 +140,16 @@ foreach net [lsort -unique [concat [eco_touched_nets $snapshot] $rule_nets $acce
 set congestion [expr {$oqs_eco_allow_congestion ? "-allow_congestion" : ""}]
 global_route -end_incremental -congestion_iterations $oqs_eco_congestion_iterations {*}$congestion \
   -congestion_report_file $reports/5_5_eco_congestion.rpt -verbose
+# The rule nets that repair left alone keep the guides of the route stage,
+# whose trunk pass held them to M6-M8, and lose their wires only now, after
+# the incremental global route. Destroyed before it, they were routed again
+# with the signal layers open, and three took M5 at their pins (12 trunk-layer
+# violations in oqs-44).
+foreach net $rule_nets {
+  if {[lsearch -exact $rerouted $net] < 0 && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 eco_require_guides $rule_nets
 write_db $results/5_5_eco_grt.odb
 

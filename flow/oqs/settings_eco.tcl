@@ -13,6 +13,10 @@ set oqs_eco_hold_margin 10
 set oqs_eco_setup_repair 1
 set oqs_eco_setup_tns 0
 set oqs_eco_route_iterations 64
+# Flavours of the matching pads' cell from fastest to slowest, through which
+# the round slows the pads of early branches on the extraction
+# (clock_tune.tcl); empty leaves the pads as the tree stage placed them.
+set oqs_eco_clock_tune {SL L R}
 
 # Drivers of nets over the slew limit that are buffers or inverters are made
 # larger before any repair (eco_upsize_slew_drivers in flow/common/eco.tcl),
