@@ -131,8 +131,7 @@ foreach name $oqs_eco_access_pins {
 }
 utl::info FLW 956 "eco: [llength $access_nets] nets of pins without access routed again"
 
-set rerouted [lsort -unique [concat [eco_touched_nets $snapshot] $access_nets]]
-foreach net $rerouted {
+foreach net [lsort -unique [concat [eco_touched_nets $snapshot] $rule_nets $access_nets]] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -140,16 +139,6 @@ foreach net $rerouted {
 set congestion [expr {$oqs_eco_allow_congestion ? "-allow_congestion" : ""}]
 global_route -end_incremental -congestion_iterations $oqs_eco_congestion_iterations {*}$congestion \
   -congestion_report_file $reports/5_5_eco_congestion.rpt -verbose
-# The rule nets that repair left alone keep the guides of the route stage,
-# whose trunk pass held them to M6-M8, and lose their wires only now, after
-# the incremental global route. Destroyed before it, they were routed again
-# with the signal layers open, and three took M5 at their pins (12 trunk-layer
-# violations in oqs-44).
-foreach net $rule_nets {
-  if {[lsearch -exact $rerouted $net] < 0 && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 eco_require_guides $rule_nets
 write_db $results/5_5_eco_grt.odb
 
