@@ -104,7 +104,10 @@ project that has not run yet.
        63.8 ps of skew (egq-36) and both levels insert 738.9 ps with 130.3 ps
        (oqs-36). With the ECO round at both levels, the partition's tree
        takes 274.9 ps with 61.7 ps of skew (egq-39) and both levels insert
-       744.1 ps with 134.1 ps (oqs-39). Still fails
+       744.1 ps with 134.1 ps (oqs-39). With the matching pads counted at
+       their routed delay in the tree stage and tuned on the extraction in the
+       top's ECO round, both levels insert 727.4 ps with 115.8 ps (oqs-45).
+       Still fails
    * - R7
      - Two partition dequeue buses side by side (about 1,108 wires) needed 101%
        of the M4 and M6 tracks of the 30 um south strip, before power and pin

@@ -891,6 +891,18 @@ alone, a pin with 12 pads came out 47 ps behind the farthest pin, which takes
 none, and the groups, with 6 to 19 pads each, up to 60 ps behind the
 partitions' middle.
 
+The excess depends on each link's route, though: in oqs-44, whose tree
+counted it, ``u_egq0``'s 11 pads came out 1.1 ps late in all and the pins
+spread from 365.1 to 418.4 ps. The top's ECO round therefore finishes the
+match on the extraction of the routed database (``flow/oqs/clock_tune.tcl``):
+each branch's mean arrival, at its partition pin or at the registers behind
+its pads, is read against its target, the latest partition pin for a pin and
+that pin plus the middle of the partition's registers for the top's groups
+and gates, and the pads of an early branch are made one flavour slower at a
+time (``_SL`` to ``_L`` to ``_R``, the same outline and pins, so that no wire
+changes) while that brings the branch closer. Pads can only be slowed, so a
+branch that the tree left late stays late.
+
 The trunk nets (the spine, the drops, the pads' links and the upper levels of
 each leaf tree) are clock nets that clock no register directly, and the nets to
 the partitions' clock pins count with them. They keep to M6 and M7, and wire

@@ -132,3 +132,12 @@ oqs-42-top-rtl08,sign-off (SS setup; FF hold; clock slew failed),-20.8,-59.9,10.
 oqs-43-eco-branch-registers,ECO round with branch registers moved before the parasitics (first try stopped: EST-0104),,,,,,
 oqs-43-eco-branch-registers,second swap stage (stage extraction),-20.5,-57.2,0.3,,,
 oqs-43-eco-branch-registers,sign-off (SS setup; FF hold),-20.9,-59.8,8.8,,0,
+oqs-44-pads-routed-delay,tree stage (each pad counted at its estimate plus 4.0 ps),-252.8,-268.6,10.1,,,
+oqs-44-pads-routed-delay,global route,-310.6,-3541.8,-4.3,0,,
+oqs-44-pads-routed-delay,swap stage (stage extraction),-75.8,-140.2,-26.1,,,
+oqs-44-pads-routed-delay,ECO round with setup repair on the worst endpoint (first try stopped: RSZ-0074),,,,,,
+oqs-44-pads-routed-delay,second swap stage (stage extraction),-4.2,-4.2,4.9,,,
+oqs-45-clock-tune,ECO round with the pads tuned after the parasitics were set up (stopped: EST-0104),,,,,,
+oqs-45-clock-tune,swap stage after the pad tuning (ECO round before repair),-77.0,-165.8,-26.0,,,
+oqs-45-clock-tune,second swap stage (stage extraction),-10.1,-10.1,5.3,,,
+oqs-45-clock-tune,sign-off (SS setup; FF hold),-10.1,-10.1,11.4,,0,

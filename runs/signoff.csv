@@ -25,16 +25,16 @@ oqs,bench_ingress_cells_per_kcycle,1000
 oqs,bench_late_copy_latency_cycles,24
 oqs,bench_window_end_ns,8273.1
 oqs,bench_window_start_ns,3617.1
-oqs,cell_area_um2,6366.33
+oqs,cell_area_um2,6361.92
 oqs,core_area_um2,280322
 oqs,die_area_um2,283434
 oqs,excepted_endpoints,356
 oqs,exceptions,16
-oqs,hold_slack_ns,0.00884
+oqs,hold_slack_ns,0.011416
 oqs,max_delays_ns,11.1636
 oqs,period_ns,1.16364
-oqs,power_mw,425.651
-oqs,setup_slack_ns,-0.020909
+oqs,power_mw,425.525
+oqs,setup_slack_ns,-0.010055
 oqs,synth_cells,20451
 oqs,timed_endpoints,21356
-oqs,wire_length_um,1.36519e+06
+oqs,wire_length_um,1.36964e+06

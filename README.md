@@ -44,29 +44,27 @@ Release 1.0 is commit bde1304. Its figures come from one run of `make -j2 signof
 
 Main has moved on from release 1.0 in the RTL, the bench and both levels' flows. The table above stays release-02's.
 
-### Overdue express ports, and the top on them (rtl-08, egq-43, oqs-43)
+### The top on rtl-08 (egq-43, oqs-45)
 
-rtl-08 (97dd1dd) mends the arbiter at a case that rtl-07 broke: a unicast cell into an empty queue admitted one to three cycles after a multicast cell waited behind the copies that were still express, 23 cycles for port 0 one cycle after a cell for all 16 ports, and 13 to 22 after a cell for 6 to 15 other ports. An express port that has not been granted five edges after it became express can no longer be sampled within 12 cycles; it is now overdue and ranks behind every express port that is not. Every unicast cell into an empty queue is then sampled within 12 cycles whatever came before it, the first five copies of a multicast cell admitted while no port is express within 12, and the *k*-th copy from the sixth on within 8 + max(2, *k* - 1) + *j*, where *j* counts the later express ports granted ahead of it; the interface specification states the rule and these bounds once. `test=latency` sends a unicast cell one to three cycles after a cell for 6, 10 and 15 other ports and for all 16, without a pause between; ten of them fail on 52d26e9's RTL (`runs/rtl-08-overdue-express.rst`).
+rtl-08 (97dd1dd) changes how the egress arbiter ranks express ports that can no longer be granted in time; the interface specification gives the rule and the latency bounds (section "Egress arbiter and credits"), and `runs/rtl-08-overdue-express.rst` the cases that test them. egq-43 signed off egq-42's partition again on it. The top's layout on it is oqs-45, built by the flow of a2a498d: the floorplan stage splits the egress OR4 gates into the two chains that the egress unit describes (c9b8751); the tree stage counts each matching pad at its estimate plus its mean routed excess and moves registers off clock nets that also feed leaf buffers (93d9042); the ECO round tunes the matching pads on the extraction by making the pads of early branches a slower flavour of the same cell (a2a498d) and repairs setup on its worst endpoint, without buffer removal, before hold (a961b7c, cea1ca4). Its whole sign-off ran with `--record`, so `runs/signoff.csv` holds its figures. The runs are recorded in `runs/oqs-42-top-rtl08.rst` to `runs/oqs-45-clock-tune.rst`. `flow/oqs/retired/eco_branch_registers.tcl` is the ECO round's register move that oqs-43 ran at 864379d; the flow no longer runs it. 09ae172, after oqs-45's run, restores the order in which the ECO round deletes the rule nets' wires, which a2a498d had changed to no effect; its ECO round, second swap stage and final stage, run again from oqs-45's swap stage, gave the same netlist, DEF, extraction (but its date) and stage reports. The figures below are egq-43's (97dd1dd) and oqs-45's unless named.
 
-egq-43 signed off egq-42's partition again at 97dd1dd, with `--record`. The top's first build on rtl-08 (oqs-41) overflowed its global route in the south strip's centre. The cause was synthesis: the egress unit ORs the west pair and the east pair of partitions in two chains so that one dequeue bus crosses any cut of the strip, but synthesis mapped each bit into one OR4 at the egress register by the centre pins, so all four buses ran there (1,384 routed wires across the strip at x = 565 um in oqs-40, counted by `scripts/strip_cuts.py`), and rtl-08's larger arbiter added the rest. The floorplan stage now splits those 528 OR4 gates into the two chains' OR2s and the OR2 that joins them (c9b8751): the global route has no overflow and 15% less wire, and 1,029 routed wires cross there. The top's ECO round now also repairs setup on its worst endpoint before hold (a961b7c) and moves a register that the tree builder hung on a clock net feeding leaf buffers to the nearest of those buffers (7b4db9a, c3770c4). oqs-42 is that layout's sign-off before the register move, which failed its clock check on two such registers (99.1 ps of clock slew at TT); oqs-43 is the same layout with the whole ECO round, and its whole sign-off ran with `--record`, so `runs/signoff.csv` holds its figures (`runs/oqs-42-top-rtl08.rst`, `runs/oqs-43-eco-branch-registers.rst`, excerpts in `runs/oqs-42-excerpts.txt`). The figures below are egq-43's (97dd1dd) and oqs-43's (RTL of 97dd1dd, flow of c3770c4) unless named.
-
-![Top oqs routed (oqs-43, rtl-08), M4 to M7: the four partitions in a row and the strips north and south](doc/images/oqs43_routed.png)
+![Top oqs routed (oqs-45, rtl-08), M4 to M7: the four partitions in a row and the strips north and south](doc/images/oqs45_routed.png)
 
 | target | limit | measured |
 |---|---|---|
 | `egq` sign-off | SIGNOFF PASS | `SIGNOFF OPEN egq`: 27 checks pass, DRC, LVS, routing, slack, clocks, IR drop, power, gate-level simulation, equivalence, bench (15 of 15), coverage and mutants among them; open only on electrical (634 slew pins, its pending row); `record` written (egq-43) |
-| `oqs` sign-off | SIGNOFF PASS | `SIGNOFF OPEN oqs`: 26 checks pass, DRC (578 of 2,886 windows, 2,713 s), LVS, routing, IR drop, power, clocks, crossings, equivalence, gate-level simulation, bench and mutants among them; open on slack (setup), electrical (slew) and levels (the partition's run is not PASS); nothing fails; `record` written (oqs-43) |
-| empty-queue latency | at most 12 cycles | 12 over every copy of every probe cell into an empty queue, the unicast cells after a multicast cell included; the sixth and later copies of a cell 24 at most against 8 + max(2, *k* - 1) + *j*; express 10 (`test=latency`, sign-off's bench at both levels) |
-| bench, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs at the top and 15 of 15 for the partition; 100% of lines and branches; `oqs` survivors 9 and 24, `egq` survivor 1 (continuous-integration run on c9b8751, egq-43, oqs-43) |
-| setup at SS, `oqs` | met | -20.9 ps on 6 of 10,088 endpoints: `ing_tag[7]` into `u_flow3.u_macro/addr_in[7]`, four more `ing_tag` inputs into the flow-table SRAMs, and `scan_in[4]` into chain 4's first flop (-3.6 ps); met at TT and FF (oqs-40 on rtl-07: -90.6 ps on 12) |
-| hold, `oqs` | met at every corner | met, +8.8 ps at FF |
-| maximum transition, `oqs` | 80 ps data | 1,181 pins over at SS (544 at TT, 397 at FF), worst 272.7 ps at `ahb_hrdata[3]` (oqs-40: 2,193) |
-| clocks, `oqs` | sign-off's limits | every item passes (oqs-42 failed the clock slew at two registers on branch nets) |
-| flat timing across both levels | setup at SS and hold at FF met | setup met, hold -3.8 ps (7 endpoints) (`make report-flat-timing`, oqs-43 on egq-42) |
-| core-clock insertion and skew across levels | at most 600 ps and 100 ps | 758.2 ps and 138.9 ps at SS, the latest at `reset_copy_n[2]` (`make report-clock`); worse than oqs-40's 744.7 ps and 129.9 ps, not analysed |
-| clock-trunk layers, `oqs` | M6-M7 apart from pin access | 116 violations, 697.2 um of 11,428.6 um off M6-M7, 154.3 um of it pin access (`make report-trunk-oqs`; oqs-42 109 and 498.5 um, oqs-40 100 and 509.2 um), 7 of them, 198.8 um, on the two branch nets that the round routed again |
-| power at TT, IR drop, `oqs` | IR 2.0% | 425.7 mW with each partition at its own run's 95.1 mW; 0.81% (5.7 mV) |
-| SLVT share, scan shift, four-state, floorplan | 25%; pass | SLVT 4.9%; scan shift passes 8 chains of 24,710 flops; the four-state check passes; floorplan 7 of 8, the aspect rule at 4.28:1 |
+| `oqs` sign-off | SIGNOFF PASS | `SIGNOFF OPEN oqs`: 26 checks pass, DRC (578 of 2,886 windows, 3,414 s), LVS, routing, IR drop, power, clocks, crossings, equivalence, gate-level simulation, bench and mutants among them; open on slack (setup), electrical (slew) and levels (the partition's run is not PASS); nothing fails; `record` written (oqs-45) |
+| empty-queue latency | at most 12 cycles, and the specification's bounds for later multicast copies | every probe cell into an empty queue within its bound: 12 cycles at most for unicast cells and the first five copies of a cell, 24 for the sixteenth copy; express 10 (`test=latency`, sign-off's bench at both levels) |
+| bench, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs at the top and 15 of 15 for the partition; 100% of lines and branches; `oqs` survivors 9 and 24, `egq` survivor 1 (continuous-integration run on a2a498d, egq-43, oqs-45) |
+| setup at SS, `oqs` | met | -10.1 ps on 1 of 10,088 endpoints, `u_reset_sync.q` to `ready_level`, 410 um apart; met at TT and FF (oqs-43: -20.9 ps on 6) |
+| hold, `oqs` | met at every corner | met, +11.4 ps at FF |
+| maximum transition, `oqs` | 80 ps data | 1,132 pins over at SS (547 at TT, 408 at FF), worst 272.7 ps at `ahb_hrdata[3]` (oqs-43: 1,181) |
+| clocks, `oqs` | sign-off's limits | every item passes (16 of 16) |
+| flat timing across both levels | setup at SS and hold at FF met | setup -12.6 ps on 3 endpoints, the worst `scan_out[4]` from chain 4's last flop; hold -0.2 ps (1 endpoint) (`make report-flat-timing`; oqs-43 setup met and hold -3.8 ps) |
+| core-clock insertion and skew across levels | at most 600 ps and 100 ps | 727.4 ps and 115.8 ps at SS, the latest at `u_admit.freed_class[0]`, the earliest in `u_egq3` (`make report-clock`; oqs-43 758.2 ps and 138.9 ps, oqs-40 744.7 ps and 129.9 ps) |
+| clock-trunk layers, `oqs` | M6-M7 apart from pin access | 116 violations, 408.2 um of 10,669.3 um off M6-M7, 147.1 um of it pin access (`make report-trunk-oqs`; oqs-43 116 and 697.2 um, oqs-40 100 and 509.2 um) |
+| power at TT, IR drop, `oqs` | IR 2.0% | 425.5 mW with each partition at its own run's 95.1 mW; 0.81% (5.69 mV) |
+| SLVT share, scan shift, four-state, floorplan | 25%; pass | SLVT 4.8%; scan shift passes 8 chains of 24,710 flops; the four-state check passes; floorplan 7 of 8, the aspect rule at 4.28:1 |
 
 ### Express multicast copies, and ports that are not ready (rtl-07, egq-42, oqs-40)
 
@@ -202,7 +200,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow, on 1cbfd38 (oqs-40's pending rows) in about 27 minutes beside the top's sign-off, on 4588546 (rtl-08's arbiter, bench, model and documents) in about 22 minutes at low priority beside the top's flow, on 93440cf (oqs-41's record, README and pending rows) in about 20 minutes beside a trial placement of the top, and on c9b8751 (the egress chains split at the top's floorplan) in about 14 minutes at low priority beside the top's detailed route. On 7032015 (the top's ECO round with setup repair and the branch-register move, oqs-43's pending rows) it passed all nine in about 12 minutes at low priority beside the top's sign-off, and on 864379d (the ECO round calling the shared clock-pin test) in about 40 minutes. Later commits change only the README.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow, on 1cbfd38 (oqs-40's pending rows) in about 27 minutes beside the top's sign-off, on 4588546 (rtl-08's arbiter, bench, model and documents) in about 22 minutes at low priority beside the top's flow, on 93440cf (oqs-41's record, README and pending rows) in about 20 minutes beside a trial placement of the top, and on c9b8751 (the egress chains split at the top's floorplan) in about 14 minutes at low priority beside the top's detailed route. On 7032015 (the top's ECO round with setup repair and the branch-register move, oqs-43's pending rows) it passed all nine in about 12 minutes at low priority beside the top's sign-off, and on 864379d (the ECO round calling the shared clock-pin test) in about 40 minutes. On a2a498d (the tree stage's pad timing and branch-register move, the ECO round's pad tuning) it passed all nine in about 14 minutes at low priority beside the top's sign-off.
 
 ## Build
 
@@ -215,13 +213,13 @@ It runs the function checks of both levels with mutants and coverage (`signoff r
     make oqs-route        # the top's clock tree, global and detailed route
     make oqs-final        # the top's final database, netlist, SPEF and GDS with the partition's GDS merged
     make egq-vt oqs-vt    # threshold-voltage swaps on the routed level, which the final stages take (EGQ_VT=1, OQS_VT=1 by default)
-    make egq-eco oqs-eco  # hold repair after the swaps, a route of the touched nets and the clock's rule nets with every other wire kept, and swaps again; the final stages take it (EGQ_ECO=1, OQS_ECO=1 by default; egq-39, oqs-39); at the top the round first moves registers off clock branch nets and repairs setup on the worst endpoint (oqs-43)
+    make egq-eco oqs-eco  # hold repair after the swaps, a route of the touched nets and the clock's rule nets with every other wire kept, and swaps again; the final stages take it (EGQ_ECO=1, OQS_ECO=1 by default; egq-39, oqs-39); at the top the round first tunes the clock's matching pads on the extraction and repairs setup on the worst endpoint (oqs-45)
     make handoff          # GDS, LEF, Liberty at three corners, netlist, SPEF and one SDC a mode for each level, in build/handoff
     make signoff          # both levels to GDS, the sign-off command and the project's own checks
 
 Each stage writes a database under `build/` and is redone when the content of its inputs changes. Run records are in `runs/`, one table for each level (`runs/egq.csv`, `runs/oqs.csv`), the sign-off figures in `runs/signoff.csv`, a short record of each run that decided something, the clock-trunk layer report of the release run (`runs/release-02-trunk-layers.txt`) and the worst setup paths of earlier sign-off runs (`runs/egq-25-worst-setup.txt`, `runs/oqs-20-worst-setup.txt`, `runs/oqs-43-worst-setup.txt`).
 
-The project's own checks (`make own-checks`, which `make signoff` runs after both levels): `make check-floorplan-egq check-floorplan-oqs` (utilization with a window for the placed and one for the routed partition, the top's aspect ratio, keep-outs, pin sides, macro orientation, layers, chains, scan enable), `make check-scan-shift-egq check-scan-shift-oqs`, `make check-four-state`, `make report-trunk` (clock-trunk layers of both levels), `make report-vt-egq report-vt-oqs` (SLVT share and utilization), `make report-clock` (flat skew and insertion delay), `make report-flat-timing` and `make check-views` (the partition's slow and fast views against the routed partition). `python3 scripts/strip_cuts.py build/oqs/6_final.def` counts the top's routed horizontal wires across cuts of its strips. `make report-slew-estimate SLEW_LEVEL=egq|oqs` compares a routed level's slew with its placement estimate, with the stage's own wire values or those given in `SLEW_WIRE_RC`. `make check-handoff-sdc` reads each hand-off SDC into a fresh session on the delivered netlist and SPEF and compares the worst slacks with sign-off's. Each has a self-test that feeds it a bad input (`make check-floorplan-selftest check-selftest-sims report-selftest`, `tests/cases/handoff_sdc_selftest.sh`). The floorplan self-test (with a placed partition lifted to 53% for the stage windows), the simulation, trunk-layer, Vt and hand-off SDC self-tests were seen to fail their bad inputs; the aspect rule fails on the top's own 4.28:1 outline. The view check's self-test shifts one setup value and one clock-to-output arc of the slow view and saw both fail (handoff-03). The clock and flat-timing self-tests feed only missing files; both scripts were seen to fail on the routed partition of egq-14, whose insertion, skew, setup and hold were over their limits.
+The project's own checks (`make own-checks`, which `make signoff` runs after both levels): `make check-floorplan-egq check-floorplan-oqs` (utilization with a window for the placed and one for the routed partition, the top's aspect ratio, keep-outs, pin sides, macro orientation, layers, chains, scan enable), `make check-scan-shift-egq check-scan-shift-oqs`, `make check-four-state`, `make report-trunk` (clock-trunk layers of both levels), `make report-vt-egq report-vt-oqs` (SLVT share and utilization), `make report-clock` (flat skew and insertion delay), `make report-flat-timing` and `make check-views` (the partition's slow and fast views against the routed partition). `make report-clock-estimate-error` times the routed top's clock on the tree stage's placement estimate and on its extraction and gives each clock cell's share of the difference, and each pad's on average (`ERROR_DB` names another database; it fails on one without a tree, as it did on oqs-43's placed database). `python3 scripts/strip_cuts.py build/oqs/6_final.def` counts the top's routed horizontal wires across cuts of its strips. `make report-slew-estimate SLEW_LEVEL=egq|oqs` compares a routed level's slew with its placement estimate, with the stage's own wire values or those given in `SLEW_WIRE_RC`. `make check-handoff-sdc` reads each hand-off SDC into a fresh session on the delivered netlist and SPEF and compares the worst slacks with sign-off's. Each has a self-test that feeds it a bad input (`make check-floorplan-selftest check-selftest-sims report-selftest`, `tests/cases/handoff_sdc_selftest.sh`). The floorplan self-test (with a placed partition lifted to 53% for the stage windows), the simulation, trunk-layer, Vt and hand-off SDC self-tests were seen to fail their bad inputs; the aspect rule fails on the top's own 4.28:1 outline. The view check's self-test shifts one setup value and one clock-to-output arc of the slow view and saw both fail (handoff-03). The clock and flat-timing self-tests feed only missing files; both scripts were seen to fail on the routed partition of egq-14, whose insertion, skew, setup and hold were over their limits.
 
 ## Tools
 
@@ -251,21 +249,22 @@ The project's own checks (`make own-checks`, which `make signoff` runs after bot
 - The top meets every clock item of its sign-off again (oqs-40).
 - Every unicast cell into an empty queue is sampled within 12 cycles whatever was admitted before it: express ports that can no longer make 12 cycles rank behind those that can, and the bench sends unicast cells one to three cycles after multicast cells (rtl-08, egq-43).
 - The top routes on rtl-08 with the egress chains split again at the floorplan, no global-route overflow (oqs-42, oqs-43), and its sign-off passes DRC, LVS, routing, IR drop, power, gate-level simulation, equivalence, bench, mutants and every clock item (oqs-43).
+- The matching pads of the top's clock are timed at their routed delay in the tree stage and tuned on the extraction in the ECO round, which brings the clock's insertion and skew across the levels below oqs-40's (727.4 ps and 115.8 ps), and the top meets setup into the flow-table SRAMs (oqs-45).
 
 
 ## Open
 
 Each miss of release 1.0 stands in `signoff/pending` with its figure and cause, apart from the short core reset, which main has fixed.
 
-- Top setup: -20.9 ps at SS on 6 endpoints (oqs-43; oqs-40 on rtl-07 -90.6 ps on 12): five `ing_tag` inputs into the flow-table SRAMs, whose paths carry the hold buffers that the SRAMs' inputs need at FF, and `scan_in[4]` into `reset_early_n[12]` (-3.6 ps), the first flop of chain 4, which the global placement stage takes as the free top flop nearest the port and which lies 378 um from it, since few top flops stand near the scan ports in the south-west. Taking back hold buffers where setup fails and hold has room is not tried. `ready_level`, placed 410 um east of the reset synchronizer, read -329.9 ps at global route and met setup after routing (oqs-42): its placement is left to chance.
-- Flat timing across both levels: setup met at SS, hold -3.8 ps at FF (7 endpoints) (oqs-43 on egq-42).
-- The 12-cycle latency covers every unicast cell into an empty queue and the first five copies of a multicast cell admitted while no port is express. Copies of a multicast cell admitted while other express ports wait can take longer, and the sixth and later copies of one cell take up to 8 + max(2, *k* - 1) + *j* cycles (24 for the sixteenth in `test=latency`), where *j* counts later express ports granted ahead of them and has no bound while cells into empty queues arrive in every cycle (56 cycles in the model's random search).
-- Surviving mutants without a better test: `oqs` 9 and 24, `egq` 1 (continuous-integration run on c9b8751 and oqs-43; the run on 569fb49 also had the partition's control 94); the reasons given for `oqs`' two were not proved.
-- Slew: 634 data pins over 80 ps in the partition, with the ECO round's slew steps (egq-41, egq-42), and 1,181 at the top (oqs-43), nets routed round the SRAM columns. The 634 pins left were not analysed, and the slew steps were not run at the top.
-- Clock: 758.2 ps of insertion and 138.9 ps of skew across the levels at SS against 600 ps and 100 ps (oqs-43; 744.7 ps and 129.9 ps in oqs-40, 803.7 ps and 146.5 ps in release-02); the rise since oqs-40 was not analysed. The partition's tree takes 277.5 ps with its clock cells SLVT (egq-42) against the plan's 250 ps, and the spine's share is over its 330 ps (oqs-21, egq-28).
-- Clock-trunk layers: 326 violations in the partition, most on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30, egq-42); 116 at the top, 542.9 um beyond pin access (oqs-43; 100 and 356.8 um in oqs-40), 7 of them, 198.8 um, on the two branch nets that the ECO round routes again after moving their registers, which then feed only buffers and count as trunk.
+- Top setup: -10.1 ps at SS on 1 endpoint, `u_reset_sync.q` into `ready_level`, which is placed 410 um east of the reset synchronizer; its placement is left to chance (oqs-45; oqs-43 -20.9 ps on 6, the `ing_tag` inputs into the flow-table SRAMs, which oqs-45 meets). The tuning of the matching pads made the `north_u_egq0` group, which holds the reset synchronizer and chain 4's far flops, 48 ps later, to its target, and that path lost the slack that the early group had given it. Taking back hold buffers where setup fails and hold has room is not tried.
+- Flat timing across both levels: setup -12.6 ps at SS on 3 endpoints, the worst `scan_out[4]` from chain 4's last flop `reset_early_n[13]` in that same group, which the top's own timing meets because its port budgets count from a top register and flat timing's from a partition register; hold -0.2 ps at FF (1 endpoint, `ing_valid` into `u_flow1`) (oqs-45 on egq-42; oqs-43 setup met and hold -3.8 ps).
+- The 12-cycle latency covers every unicast cell into an empty queue and the first five copies of a multicast cell admitted while no port is express; later copies and copies admitted while other express ports wait have the longer bound that the interface specification gives (section "Egress arbiter and credits"), which has no limit while cells into empty queues arrive in every cycle (56 cycles in the model's random search).
+- Surviving mutants without a better test: `oqs` 9 and 24, `egq` 1 (continuous-integration runs on c9b8751 and a2a498d, oqs-43 and oqs-45; the run on 569fb49 also had the partition's control 94); the reasons given for `oqs`' two were not proved.
+- Slew: 634 data pins over 80 ps in the partition, with the ECO round's slew steps (egq-41, egq-42), and 1,132 at the top (oqs-45), nets routed round the SRAM columns. The 634 pins left were not analysed, and the slew steps were not run at the top.
+- Clock: 727.4 ps of insertion and 115.8 ps of skew across the levels at SS against 600 ps and 100 ps (oqs-45; oqs-43 758.2 ps and 138.9 ps, oqs-40 744.7 ps and 129.9 ps, release-02 803.7 ps and 146.5 ps). The earliest registers are in `u_egq3`, whose pin takes no pad and reaches its first cell at 400.4 ps against 416.0 to 419.0 ps for the others; four top branches stay up to 32.5 ps behind their target, since the tuning can only slow pads (`north_u_egq1`, `south_u_egq2` and both data gates). The partition's tree takes 277.5 ps with its clock cells SLVT (egq-42) against the plan's 250 ps, and the spine's share is over its 330 ps (oqs-21, egq-28).
+- Clock-trunk layers: 326 violations in the partition, most on the link FIFOs' gate outputs and their links to the leaf buffers, drawn on M2 to M4, which a trunk-first pass cannot hold under the M6 strap rows (egq-30, egq-42); 116 at the top, 261.1 um beyond pin access (oqs-45; 100 and 356.8 um in oqs-40). The route stage leaves 104, 66 of them pieces under 1 um, and 26 pieces on M2 to M5 in the middle of pads' links, up to 39.3 um of M4; the ECO round adds 12 on the clock's rule nets that it routes again (3 to 10 um of M5 at a pin of `clock_spine_0_net`, `clock_spine_2_net`, `clock_spine_8_net` and `clock_drop_south_u_egq1_net`), drawn by its detailed route from the route stage's own guides. Neither was analysed further.
 - The top's outline is 4.28:1 against about 5:1 (design review R23).
 - The partition's views carry only the latest clock-to-output, so hold through the partitions' outputs reads up to 27.1 ps optimistic at the top (`make check-views`, egq-42; 30.2 ps in release-02); flat timing covers it.
 - Release 1.0's RTL fails `test=core_reset` with core resets shorter than one `hclk` cycle (bench-02); main fixes it (rtl-04).
-- The top's level check stays open while the partition's own run is not PASS (oqs-43 on egq-42, egq-43).
+- The top's level check stays open while the partition's own run is not PASS (oqs-45 on egq-42, egq-43).
 - Release 1.0's top has a clock slew of 259.4 ps at TT on the clock pin of one scan lockup latch; on main the tree stage moves every lockup latch next to a leaf buffer (04e3bbf).
