@@ -200,7 +200,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow, on 1cbfd38 (oqs-40's pending rows) in about 27 minutes beside the top's sign-off, on 4588546 (rtl-08's arbiter, bench, model and documents) in about 22 minutes at low priority beside the top's flow, on 93440cf (oqs-41's record, README and pending rows) in about 20 minutes beside a trial placement of the top, and on c9b8751 (the egress chains split at the top's floorplan) in about 14 minutes at low priority beside the top's detailed route. On 7032015 (the top's ECO round with setup repair and the branch-register move, oqs-43's pending rows) it passed all nine in about 12 minutes at low priority beside the top's sign-off, and on 864379d (the ECO round calling the shared clock-pin test) in about 40 minutes. On a2a498d (the tree stage's pad timing and branch-register move, the ECO round's pad tuning) it passed all nine in about 14 minutes at low priority beside the top's sign-off.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow, on 1cbfd38 (oqs-40's pending rows) in about 27 minutes beside the top's sign-off, on 4588546 (rtl-08's arbiter, bench, model and documents) in about 22 minutes at low priority beside the top's flow, on 93440cf (oqs-41's record, README and pending rows) in about 20 minutes beside a trial placement of the top, and on c9b8751 (the egress chains split at the top's floorplan) in about 14 minutes at low priority beside the top's detailed route. On 7032015 (the top's ECO round with setup repair and the branch-register move, oqs-43's pending rows) it passed all nine in about 12 minutes at low priority beside the top's sign-off, and on 864379d (the ECO round calling the shared clock-pin test) in about 40 minutes. On a2a498d (the tree stage's pad timing and branch-register move, the ECO round's pad tuning) it passed all nine in about 14 minutes at low priority beside the top's sign-off, and on fcff431 (oqs-45's records and documents, after 09ae172) in about 17 minutes. Later commits change only the README.
 
 ## Build
 
