@@ -44,40 +44,13 @@ foreach iterm $partitions {
 }
 
 # insertion inside a partition
-# The abstract's slow view gives the earliest and latest clock-tree path
-# behind the partition's clock pin. The earliest is the SRAM branch, which
-# leads the registers on purpose, so the top's registers aim at the latest
-# path less half the partition's skew budget, the middle of its registers.
-# The path takes the late cell derate of the constraints, which the
-# partition's own cells carry in flat timing.
-proc clock_tree_paths {master pin} {
-  foreach file $::env(SLOW_LIB_FILES) {
-    if {[file extension $file] eq ".gz"} continue
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    if {![regexp "cell\\s*\\(\\s*\"?$master\"?\\s*\\)" $text]} continue
-    if {![regexp -indices "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text start]} continue
-    set text [string range $text [lindex $start 1] [expr {[lindex $start 1] + 2000}]]
-    set paths {}
-    foreach side {min max} {
-      if {[regexp "timing_type\\s*:\\s*${side}_clock_tree_path\\s*;\\s*cell_rise\\s*\\(\\s*scalar\\s*\\)\\s*.\\s*values\\s*\\(\\s*\"(\[-0-9.eE\]+)\"" $text -> value]} {
-        dict set paths $side $value
-      }
-    }
-    if {[dict size $paths] == 2} {
-      return $paths
-    }
-  }
-  error "no clock tree paths for $master/$pin in SLOW_LIB_FILES"
-}
+# The top's registers aim at the middle of the partition's registers
+# (partition_inside_middle in partition_view.tcl).
+source [file join [file dirname [file normalize [info script]]] partition_view.tcl]
 set partition_master [[[lindex $partitions 0] getInst] getMaster]
 set inside [clock_tree_paths [$partition_master getName] [[[lindex $partitions 0] getMTerm] getName]]
-if {![info exists ::ocv] || ![info exists ::cell_aging]} {
-  error "derates of the constraints not found"
-}
-set late_derate [expr {1.0 + $::ocv + $::cell_aging}]
-set inside_middle [expr {$late_derate * [dict get $inside max] - $oqs_partition_skew / 2.0}]
+set late_derate [late_cell_derate]
+set inside_middle [partition_inside_middle $inside $oqs_partition_skew]
 utl::info FLW 930 [format "partition tree %.1f to %.1f ps at SS, top registers %.1f ps behind the partition pins with derate %.2f" \
   [dict get $inside min] [dict get $inside max] $inside_middle $late_derate]
 

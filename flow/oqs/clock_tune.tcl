@@ -12,29 +12,7 @@
 # clock gates that pin plus the middle of the partition's registers, as in
 # the tree stage (clock_spine.tcl).
 
-# The abstract's slow view gives the earliest and latest clock-tree path
-# behind the partition's clock pin. This repeats clock_spine.tcl's reader.
-proc tune_tree_paths {master pin} {
-  foreach file $::env(SLOW_LIB_FILES) {
-    if {[file extension $file] eq ".gz"} continue
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    if {![regexp "cell\\s*\\(\\s*\"?$master\"?\\s*\\)" $text]} continue
-    if {![regexp -indices "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text start]} continue
-    set text [string range $text [lindex $start 1] [expr {[lindex $start 1] + 2000}]]
-    set paths {}
-    foreach side {min max} {
-      if {[regexp "timing_type\\s*:\\s*${side}_clock_tree_path\\s*;\\s*cell_rise\\s*\\(\\s*scalar\\s*\\)\\s*.\\s*values\\s*\\(\\s*\"(\[-0-9.eE\]+)\"" $text -> value]} {
-        dict set paths $side $value
-      }
-    }
-    if {[dict size $paths] == 2} {
-      return $paths
-    }
-  }
-  error "no clock tree paths for $master/$pin in SLOW_LIB_FILES"
-}
+source [file join [file dirname [file normalize [info script]]] partition_view.tcl]
 
 # register clock pins and partition clock pins behind a clock net, through
 # buffers and clock gates
@@ -50,7 +28,7 @@ proc tune_sinks {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[is_flop_clock $iterm] || [[$inst getMaster] getName] eq $::oqs_partition_master} {
+      if {[is_flop_clock $iterm] || $master eq $::oqs_partition_master} {
         lappend sinks $iterm
       } elseif {[regexp {^(BUF|ICG)} $master]} {
         set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
@@ -139,9 +117,8 @@ proc tune_clock_pads {flavours partition_skew} {
   foreach iterm $pins {
     set latest_pin [expr {max($latest_pin, [tune_mean [list $iterm]])}]
   }
-  set inside [tune_tree_paths $::oqs_partition_master [[[lindex $pins 0] getMTerm] getName]]
-  set late_derate [expr {1.0 + $::ocv + $::cell_aging}]
-  set inside_middle [expr {$late_derate * [dict get $inside max] - $partition_skew / 2.0}]
+  set inside [clock_tree_paths $::oqs_partition_master [[[lindex $pins 0] getMTerm] getName]]
+  set inside_middle [partition_inside_middle $inside $partition_skew]
 
   set swaps 0
   foreach name [lsort [dict keys $branches]] {

@@ -86,12 +86,13 @@ if {$oqs_eco_slew_repair} {
   repair_design -slew_margin $oqs_eco_slew_margin -cap_margin $oqs_eco_cap_margin
 }
 # Setup is repaired before hold, on the worst endpoint that the swaps left
-# short (settings_eco.tcl says why not on more), with every move but cloning.
+# short (settings_eco.tcl says why not on more), with every move but cloning
+# and buffer removal.
 # On rtl-08's layout (oqs-42) the worst was a chain's first flop,
 # reset_early_n[12], 378 um from its scan_in port with only the port's half
 # cycle, and resizing its repeaters took the estimate from -63.3 to -54.5 ps
 # before hold repair.
-# Buffer removal is left out as well: on the next layout (oqs-44) its first
+# Buffer removal is left out because on the next layout (oqs-44) its first
 # move, taking a hold buffer off the ingress tag into u_flow2's chip enable,
 # stopped the round with RSZ-0074 (no tree from the incremental global route
 # for hold78490/Y), and those buffers are what the SRAM's hold at FF needs.

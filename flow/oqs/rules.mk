@@ -69,7 +69,7 @@ $(OQS_DIR)/stamps/place.sum: FORCE
 	@$(call oqs_stamp,flow/oqs/place.tcl $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/cts.sum: FORCE
-	@$(call oqs_stamp,flow/oqs/cts.tcl flow/oqs/clock_spine.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
+	@$(call oqs_stamp,flow/oqs/cts.tcl flow/oqs/clock_spine.tcl flow/oqs/partition_view.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/grt.sum: FORCE
 	@$(call oqs_stamp,flow/oqs/global_route.tcl $(OQS_ROUTE_ORDER) $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
@@ -78,7 +78,7 @@ $(OQS_DIR)/stamps/route.sum: FORCE
 	@$(call oqs_stamp,flow/oqs/detail_route.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 $(OQS_DIR)/stamps/eco.sum: FORCE
-	@$(call oqs_stamp,flow/oqs/eco.tcl flow/oqs/settings_eco.tcl flow/oqs/clock_tune.tcl flow/common/eco.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
+	@$(call oqs_stamp,flow/oqs/eco.tcl flow/oqs/settings_eco.tcl flow/oqs/clock_tune.tcl flow/oqs/partition_view.tcl flow/common/eco.tcl $(OQS_ROUTE_INPUTS) $(OQS_STAGE_INPUTS))
 
 OQS_VT_FILES = flow/common/vt_stage.tcl flow/oqs/settings_vt.tcl flow/common/vt_swap.tcl flow/common/vt_apply.tcl \
   flow/common/eco.tcl $(OQS_STAGE_INPUTS)
