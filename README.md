@@ -46,7 +46,7 @@ Main has moved on from release 1.0 in the RTL, the bench and both levels' flows.
 
 ### The top on rtl-08 (egq-43, oqs-45)
 
-rtl-08 (97dd1dd) changes how the egress arbiter ranks express ports that can no longer be granted in time; the interface specification gives the rule and the latency bounds (section "Egress arbiter and credits"), and `runs/rtl-08-overdue-express.rst` the cases that test them. egq-43 signed off egq-42's partition again on it. The top's layout on it is oqs-45, built by the flow of a2a498d: the floorplan stage splits the egress OR4 gates into the two chains that the egress unit describes (c9b8751); the tree stage counts each matching pad at its estimate plus its mean routed excess and moves registers off clock nets that also feed leaf buffers (93d9042); the ECO round tunes the matching pads on the extraction by making the pads of early branches a slower flavour of the same cell (a2a498d) and repairs setup on its worst endpoint, without buffer removal, before hold (a961b7c, cea1ca4). Its whole sign-off ran with `--record`, so `runs/signoff.csv` holds its figures. The runs are recorded in `runs/oqs-42-top-rtl08.rst` to `runs/oqs-45-clock-tune.rst`. `flow/oqs/retired/eco_branch_registers.tcl` is the ECO round's register move that oqs-43 ran at 864379d; the flow no longer runs it. 09ae172, after oqs-45's run, restores the order in which the ECO round deletes the rule nets' wires, which a2a498d had changed to no effect; its ECO round, second swap stage and final stage, run again from oqs-45's swap stage, gave the same netlist, DEF, extraction (but its date) and stage reports. The figures below are egq-43's (97dd1dd) and oqs-45's unless named.
+rtl-08 (97dd1dd) changes how the egress arbiter ranks express ports that can no longer be granted in time; the interface specification gives the rule and the latency bounds (section "Egress arbiter and credits"), and `runs/rtl-08-overdue-express.rst` the cases that test them. egq-43 signed off egq-42's partition again on it. The top's layout on it is oqs-45, built by the flow of a2a498d: the floorplan stage splits the egress OR4 gates into the two chains that the egress unit describes (c9b8751); the tree stage counts each matching pad at its estimate plus its mean routed excess and moves registers off clock nets that also feed leaf buffers (93d9042); the ECO round tunes the matching pads on the extraction by making the pads of early branches a slower flavour of the same cell (a2a498d) and repairs setup on its worst endpoint, without buffer removal, before hold (a961b7c, cea1ca4). Its whole sign-off ran with `--record`, so `runs/signoff.csv` holds its figures. The runs are recorded in `runs/oqs-42-top-rtl08.rst` to `runs/oqs-45-clock-tune.rst`. `flow/oqs/retired/eco_branch_registers.tcl` is the ECO round's register move that oqs-43 ran at 864379d; the flow no longer runs it. 09ae172, after oqs-45's run, restores the order in which the ECO round deletes the rule nets' wires, which a2a498d had changed to no effect; its ECO round, second swap stage and final stage, run again from oqs-45's swap stage, gave the same netlist, DEF, extraction (but its date) and stage reports. ad79ef4 moves the reader of the partition view's clock-tree depth, which the tree stage and the tuning had each held, into `flow/oqs/partition_view.tcl`; the tuning then printed the same result on oqs-45's swap-stage database, and the tree stage was not run again. The figures below are egq-43's (97dd1dd) and oqs-45's unless named.
 
 ![Top oqs routed (oqs-45, rtl-08), M4 to M7: the four partitions in a row and the strips north and south](doc/images/oqs45_routed.png)
 
@@ -200,7 +200,7 @@ The RTL is frozen at commit 5675eeb. Later RTL changes need a reason from a repo
 
     bash .ci/run
 
-It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow, on 1cbfd38 (oqs-40's pending rows) in about 27 minutes beside the top's sign-off, on 4588546 (rtl-08's arbiter, bench, model and documents) in about 22 minutes at low priority beside the top's flow, on 93440cf (oqs-41's record, README and pending rows) in about 20 minutes beside a trial placement of the top, and on c9b8751 (the egress chains split at the top's floorplan) in about 14 minutes at low priority beside the top's detailed route. On 7032015 (the top's ECO round with setup repair and the branch-register move, oqs-43's pending rows) it passed all nine in about 12 minutes at low priority beside the top's sign-off, and on 864379d (the ECO round calling the shared clock-pin test) in about 40 minutes. On a2a498d (the tree stage's pad timing and branch-register move, the ECO round's pad tuning) it passed all nine in about 14 minutes at low priority beside the top's sign-off, and on fcff431 (oqs-45's records and documents, after 09ae172) in about 17 minutes. Later commits change only the README.
+It runs the function checks of both levels with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through detailed placement (`make egq-place`) with its early sign-off and the floorplan check and its self-test, the top's synthesis with its early sign-off, and the reference model's self-test. A run on a clean checkout of 9c3768c and an empty HOME passed all nine steps in about 23 minutes, as did runs on 46af0c8, e23cc8b, 37e1e9f and e4e80b4 (20 to 27 minutes), and on 3e7a691 (about 30 minutes at low priority beside both levels' flows and the partition's sign-off). On 39a2d6d (the partition loading the SLVT views) it passed all nine in about 12 minutes at low priority beside the top's ECO round and a sign-off subset, on 7eb4e6d in about 14 minutes, on 2a69775 (the ECO round on by default) in about 12 minutes beside the top's flow, on b9fd51d (the ECO procedures' shared violator reader and parasitics set-up) in about 15 minutes, and on 569fb49 (rtl-07's arbiter, bench and model) in about 26 minutes at low priority beside the partition's flow, on 1cbfd38 (oqs-40's pending rows) in about 27 minutes beside the top's sign-off, on 4588546 (rtl-08's arbiter, bench, model and documents) in about 22 minutes at low priority beside the top's flow, on 93440cf (oqs-41's record, README and pending rows) in about 20 minutes beside a trial placement of the top, and on c9b8751 (the egress chains split at the top's floorplan) in about 14 minutes at low priority beside the top's detailed route. On 7032015 (the top's ECO round with setup repair and the branch-register move, oqs-43's pending rows) it passed all nine in about 12 minutes at low priority beside the top's sign-off, and on 864379d (the ECO round calling the shared clock-pin test) in about 40 minutes. On a2a498d (the tree stage's pad timing and branch-register move, the ECO round's pad tuning) it passed all nine in about 14 minutes at low priority beside the top's sign-off, on fcff431 (oqs-45's records and documents, after 09ae172) in about 17 minutes, and on ad79ef4 (the shared reader of the partition view's clock-tree depth) in about 20 minutes. Later commits change only the README.
 
 ## Build
 
